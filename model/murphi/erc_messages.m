@@ -8,7 +8,7 @@ const
   MISS_CREDITS: 2;
   SET_COUNT: 3;
 
-  -- 0 is the design; others are known-bad variants that must fail
+  -- 0 is the design; make broken and make harmless run the others
   BROKEN: 0;
   BROKEN_NO_SET_BUSY: 1;
   BROKEN_PARK_LITERAL: 2;
@@ -47,11 +47,6 @@ type
     released: boolean;
   end;
 
-  fill_t: record
-    row: key_t;
-    failed: boolean;
-  end;
-
   resident_t: record
     valid: boolean;
     tag: key_t;
@@ -83,11 +78,9 @@ var
   -- A (two words) and B (three words) never fit in set 0 together
   cache: array [set_t] of resident_t;
 
-  -- miss requests and fills, both in order
+  -- miss requests at the memory, answered in order
   miss_count: 0..MISS_CREDITS;
   miss: array [0..MISS_CREDITS-1] of key_t;
-  fill_count: 0..ENTRY_COUNT;
-  fill: array [0..ENTRY_COUNT-1] of fill_t;
 
 -- HELPERS
 function SetOf(k: key_t): set_t;
@@ -129,6 +122,7 @@ end;
 
 procedure Respond(i: id_t; row: key_t; failed: boolean);
 begin
+  assert "answered exactly once" lookup[i].place = IN_S1;
   lookup[i].place := ANSWERED;
   lookup[i].failed := failed;
   if !failed then
@@ -178,8 +172,6 @@ begin
   end;
   miss_count := 0;
   undefine miss;
-  fill_count := 0;
-  undefine fill;
 end;
 
 -- LOOKUP: a port delivers a lookup to the slice's input queue
@@ -369,34 +361,17 @@ begin
       end;
     end;
   end;
-  cover "two misses outstanding" miss_count + fill_count > 0;
+  cover "two misses outstanding" miss_count > 0;
   entry[e].state := SENT;
   miss[miss_count] := entry[e].key;
   miss_count := miss_count + 1;
 end;
 
--- MEMORY: one AXI ID per slice, so fills come back in request order
+-- FILL: one AXI ID per slice, so fills come back in request order, and the
+-- slice gives each to its oldest sent entry
 ruleset failed: boolean do
-rule "memory returns a fill"
-  miss_count > 0 & fill_count < ENTRY_COUNT
-==>
-begin
-  fill[fill_count].row := miss[0];
-  fill[fill_count].failed := failed;
-  fill_count := fill_count + 1;
-  for j: 0..MISS_CREDITS-1 do
-    if j + 1 < miss_count then
-      miss[j] := miss[j + 1];
-    end;
-  end;
-  undefine miss[miss_count - 1];
-  miss_count := miss_count - 1;
-end;
-end;
-
--- FILL: the slice gives the fill to its oldest sent entry
 rule "fill arrives"
-  fill_count > 0
+  miss_count > 0
 ==>
 var e: 0..ENTRY_COUNT;
 begin
@@ -414,15 +389,16 @@ begin
     error "fill arrives with no sent entry";
   end;
   entry[e].state := FILLED;
-  entry[e].failed := fill[0].failed;
-  entry[e].row := fill[0].row;
-  for j: 0..ENTRY_COUNT-1 do
-    if j + 1 < fill_count then
-      fill[j] := fill[j + 1];
+  entry[e].failed := failed;
+  entry[e].row := miss[0];
+  for j: 0..MISS_CREDITS-1 do
+    if j + 1 < miss_count then
+      miss[j] := miss[j + 1];
     end;
   end;
-  undefine fill[fill_count - 1];
-  fill_count := fill_count - 1;
+  undefine miss[miss_count - 1];
+  miss_count := miss_count - 1;
+end;
 end;
 
 -- INSTALL: read, then write once S1 is empty; no issue in between
@@ -483,6 +459,26 @@ begin
 end;
 
 -- OWNERSHIP
+invariant "S1 holds one lookup"
+  forall i: id_t do
+    lookup[i].place = IN_S1 -> (s1_busy & s1_id = i)
+  end & (s1_busy -> lookup[s1_id].place = IN_S1);
+
+function RowsHeld(): 0..ID_COUNT;
+var n: 0..ID_COUNT;
+begin
+  n := 0;
+  for i: id_t do
+    if lookup[i].place = IN_S1 | lookup[i].place = ANSWERED then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+invariant "response slots balance"
+  rows_used = RowsHeld();
+
 invariant "a waiting lookup is in exactly one waiter list"
   forall i: id_t do
     lookup[i].place = WAITING ->

@@ -9,7 +9,7 @@ const
   FILL_SLOTS: 3;        -- fill buffer beats
   SET_WORDS: 4;
 
-  -- 0 is the design; others are known-bad variants that must fail
+  -- 0 is the design; make broken and make harmless run the others
   BROKEN: 0;
   BROKEN_NO_SET_BUSY: 1;
   BROKEN_PARK_LITERAL: 2;
@@ -164,12 +164,12 @@ begin
   return Busy(s, e);
 end;
 
-function AcceptsMerge(st_: entry_state_t): boolean;
+function AcceptsMerge(state: entry_state_t): boolean;
 begin
   if BROKEN = BROKEN_MERGE_AFTER_WRITE then
-    return st_ != FREE;
+    return state != FREE;
   end;
-  return st_ = PENDING | st_ = SENT | st_ = FILLED | st_ = INSTALLING;
+  return state = PENDING | state = SENT | state = FILLED | state = INSTALLING;
 end;
 
 function FindWay(var s: slice_t; k: key_t): 0..4;
@@ -388,7 +388,6 @@ var
   park_room: boolean;
   target: 0..ENTRY_COUNT;
   k: key_t;
-  n: 0..ID_COUNT;
 begin
   o := st;
   release := false;
@@ -443,8 +442,7 @@ begin
       if e != ENTRY_COUNT then
         if AcceptsMerge(o.entry[e].state) & o.entry[e].count < WAITER_COUNT then
           cover "merge right after the allocation" o.entry[e].state = PENDING;
-          cover "merge in the install read cycle"
-            o.install_stage = INSTALL_IDLE & o.order_count > 0 & o.order[0] = e & o.entry[e].state = FILLED;
+          cover "merge in the install read cycle" o.entry[e].state = FILLED & o.install_stage = INSTALL_IDLE & o.order[0] = e;
           st.entry[e].waiter[st.entry[e].count] := o.s1_id;
           st.entry[e].count := st.entry[e].count + 1;
         else
@@ -700,7 +698,6 @@ begin
   end;
 
   -- new lookups enter the input queues
-  n := 0;
   for q: port_t do
     if (q = 0 & arrive0 != 0) | (q = 1 & arrive1 != 0) then
       if q = 0 then
