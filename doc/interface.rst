@@ -1,0 +1,896 @@
+=======================
+Interface specification
+=======================
+
+``erc_top`` has two lookup ports, eight response channels (one per slice), a 256-bit AXI4 read manager
+and an AXI4-Lite subordinate for its registers. Everything except the AXI4-Lite port runs on ``clk``.
+The key, the hash, the row layout and the dequantization arithmetic are defined under Formats in the
+specification, and this document refers to them.
+
+
+Ports of erc_top
+================
+
+Widths are given at ``LANES`` = 8. ``rsps_*`` stands for the eight channels ``rsp0_*`` to ``rsp7_*``,
+and channel s is driven by slice s.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock, 1,176 ps.
+   * - ``ctrl_clk``
+     - in
+     - 1
+     -
+     - Control clock, 2,352 ps, from the same source as ``clk``, rising edges aligned with every second
+       ``clk`` edge.
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of the ``clk`` domain, active low. It is also the AXI4 interface's ARESETn.
+   * - ``ctrl_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - Reset of the ``ctrl_clk`` domain, active low. It is also the AXI4-Lite interface's ARESETn.
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - Scan shift enable, drives the ``SE`` pin of all clock gates. Low in function.
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - Bypasses the reset synchronizers. Low in function.
+   * - ``scan_in``
+     - in
+     - 35
+     - its chain's
+     - Chain inputs. Bits 2:0 are the top's chains, bit 3+4s+c is chain c of slice s.
+   * - ``scan_out``
+     - out
+     - 35
+     - its chain's
+     - Chain outputs, numbered as ``scan_in``. Low until scan insertion.
+
+Lookup ports
+------------
+
+Port p is ``lk0_*`` or ``lk1_*``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``lkp_valid``
+     - in
+     - 1
+     - ``clk``
+     - A lookup is offered.
+   * - ``lkp_ready``
+     - out
+     - 1
+     - ``clk``
+     - The port takes the lookup at this edge.
+   * - ``lkp_key``
+     - in
+     - 32
+     - ``clk``
+     - Table ID in bits 31:28, row index in bits 27:0.
+   * - ``lkp_tag``
+     - in
+     - 8
+     - ``clk``
+     - Returned with every beat of the answer.
+
+Response channels
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``rsps_valid``
+     - out
+     - 1
+     - ``clk``
+     - A beat is offered.
+   * - ``rsps_ready``
+     - in
+     - 1
+     - ``clk``
+     - The consumer takes the beat at this edge.
+   * - ``rsps_data``
+     - out
+     - 256
+     - ``clk``
+     - ``LANES`` FP32 elements, lane i in bits ``[32i+31:32i]``.
+   * - ``rsps_keep``
+     - out
+     - 8
+     - ``clk``
+     - Bit i set when lane i holds an element of the row.
+   * - ``rsps_tag``
+     - out
+     - 8
+     - ``clk``
+     - The lookup's tag.
+   * - ``rsps_port``
+     - out
+     - 1
+     - ``clk``
+     - The lookup port that took the lookup.
+   * - ``rsps_last``
+     - out
+     - 1
+     - ``clk``
+     - Last beat of the row.
+   * - ``rsps_err``
+     - out
+     - 1
+     - ``clk``
+     - Error beat: the lookup gets no row.
+
+AXI4 read manager
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``m_axi_arvalid``
+     - out
+     - 1
+     - ``clk``
+     - ARVALID.
+   * - ``m_axi_arready``
+     - in
+     - 1
+     - ``clk``
+     - ARREADY.
+   * - ``m_axi_araddr``
+     - out
+     - 48
+     - ``clk``
+     - ARADDR, 32-byte aligned.
+   * - ``m_axi_arid``
+     - out
+     - 3
+     - ``clk``
+     - ARID, the slice number.
+   * - ``m_axi_arlen``
+     - out
+     - 8
+     - ``clk``
+     - ARLEN, 0 to 2.
+   * - ``m_axi_arsize``
+     - out
+     - 3
+     - ``clk``
+     - ARSIZE, always 5 (32 bytes).
+   * - ``m_axi_arburst``
+     - out
+     - 2
+     - ``clk``
+     - ARBURST, always INCR (1).
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     - ``clk``
+     - RVALID.
+   * - ``m_axi_rready``
+     - out
+     - 1
+     - ``clk``
+     - RREADY.
+   * - ``m_axi_rdata``
+     - in
+     - 256
+     - ``clk``
+     - RDATA, byte k in bits ``[8k+7:8k]``.
+   * - ``m_axi_rid``
+     - in
+     - 3
+     - ``clk``
+     - RID.
+   * - ``m_axi_rresp``
+     - in
+     - 2
+     - ``clk``
+     - RRESP.
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     - ``clk``
+     - RLAST, not used.
+
+AXI4-Lite subordinate
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 14 52
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``s_axil_awvalid``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - AWVALID.
+   * - ``s_axil_awready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - AWREADY.
+   * - ``s_axil_awaddr``
+     - in
+     - 12
+     - ``ctrl_clk``
+     - AWADDR, byte address.
+   * - ``s_axil_wvalid``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - WVALID.
+   * - ``s_axil_wready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - WREADY.
+   * - ``s_axil_wdata``
+     - in
+     - 32
+     - ``ctrl_clk``
+     - WDATA.
+   * - ``s_axil_wstrb``
+     - in
+     - 4
+     - ``ctrl_clk``
+     - WSTRB.
+   * - ``s_axil_bvalid``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - BVALID.
+   * - ``s_axil_bready``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - BREADY.
+   * - ``s_axil_bresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - BRESP, always OKAY.
+   * - ``s_axil_arvalid``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - ARVALID.
+   * - ``s_axil_arready``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - ARREADY.
+   * - ``s_axil_araddr``
+     - in
+     - 12
+     - ``ctrl_clk``
+     - ARADDR, byte address.
+   * - ``s_axil_rvalid``
+     - out
+     - 1
+     - ``ctrl_clk``
+     - RVALID.
+   * - ``s_axil_rready``
+     - in
+     - 1
+     - ``ctrl_clk``
+     - RREADY.
+   * - ``s_axil_rdata``
+     - out
+     - 32
+     - ``ctrl_clk``
+     - RDATA.
+   * - ``s_axil_rresp``
+     - out
+     - 2
+     - ``ctrl_clk``
+     - RRESP, always OKAY.
+
+
+Handshakes
+==========
+
+Every valid and ready pair works as in AXI.
+
+- A transfer takes place at a rising edge of the port's clock where valid and ready are both high.
+- A source that raises valid holds it, and holds the payload stable, until the transfer.
+- Valid never waits for ready. Ready may wait for valid.
+- Either side may hold ready low for any number of cycles.
+
+The block's readies and valids are register outputs gated with their domain's reset, so none of them
+depends combinationally on an input.
+
+
+Lookups and responses
+=====================
+
+Lookup ports
+------------
+
+``lkp_ready`` is low while ``CTRL.enable`` is 0, while a flush runs (``STATUS.flush_busy``), while the
+``clk`` domain is in reset, and while the port's input stage is full. The input stage fills when the
+router holds a lookup for a slice that has no free entry in its input queue. Lookups of one port are
+routed in the order they are taken, so one such lookup holds back all later lookups of that port, for
+every slice.
+
+A lookup whose table is disabled in its router cycle (the cycle after the port takes it) is answered
+with one error beat. Tags need not be unique. The answer carries only the tag and the port, so a
+requester that must tell its answers apart keeps its tags unique among its outstanding lookups.
+
+Every lookup that a port takes gets exactly one answer on the response channel of its slice (hash bits
+2:0), unless ``rst_n`` asserts first. The answer is either a whole row or one error beat.
+
+Response channels
+-----------------
+
+A row of E elements (Formats, Rows in memory) is sent as ceil(E / ``LANES``) beats, lowest element
+first. Element ``j*LANES + i`` is in lane i of beat j.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 16 32
+
+   * - Beat
+     - ``keep``
+     - ``last``
+     - ``err``
+     - ``data``
+   * - not last
+     - all ones
+     - 0
+     - 0
+     - elements
+   * - last of a row
+     - low E - (beats-1) * ``LANES`` bits set
+     - 1
+     - 0
+     - elements in the kept lanes
+   * - error beat
+     - all zeros
+     - 1
+     - 1
+     - not defined
+
+``tag`` and ``port`` are valid on every beat. At eight lanes all row lengths fill their last beat, so
+``keep`` is all ones on all beats except error beats.
+
+- Rows never interleave on a channel. Once a row's first beat is out, the channel sends only that row's
+  beats until its last.
+- Rows of one channel leave in no fixed order relative to the lookups. The tag and port identify them.
+- The consumer may hold ``rsps_ready`` low for any time. The other channels and the AXI4 read channel
+  keep running. The held channel's slice stops taking lookups once its queues fill, and the first lookup
+  of a port for that slice then holds that port (see Lookup ports).
+
+
+AXI4 read manager
+=================
+
+A miss reads one row. The address is the row address (Formats, Rows in memory), ``ARID`` is the slice
+number, ``ARSIZE`` is 5 and ``ARBURST`` is INCR. A row of B beats (the stride, one to three) is read as
+one burst with ``ARLEN`` = B-1, unless it crosses a 4 KB boundary. Such a row is read as two bursts under
+the same ID, the first ending at the boundary and the second starting there, and issued in that order.
+
+For example, a table of 64-byte rows (stride 96 bytes) with its base at ``0x1000`` has row 42 at
+``0x1FC0``. It is read as ``ARADDR`` = ``0x1FC0``, ``ARLEN`` = 1 and then ``ARADDR`` = ``0x2000``,
+``ARLEN`` = 0.
+
+- Each slice issues its reads in the order of its misses. Reads of different slices are ordered by a
+  round-robin arbiter, and the order between IDs is free.
+- A slice has up to eight rows in flight (its miss-merge entries), so up to 16 bursts can be outstanding
+  under one ID.
+- Beats of one ID must return in the order of that ID's bursts, as AXI requires. Beats of different IDs
+  may interleave at any beat.
+- The block counts the beats of each row from the row's length code and ignores ``RLAST``. A fabric that sends a
+  wrong beat count or a beat for an ID with nothing outstanding breaks the block, and the result is not
+  specified.
+- ``RRESP`` other than OKAY on any beat of a row, in either of its bursts, marks the whole row as an
+  error. Nothing is installed, and each lookup waiting for the row gets one error beat. A later lookup
+  of the key misses and reads the row again.
+- ``m_axi_rready`` is low while the R skid is full. The skid fills when its oldest beat is for a slice
+  whose fill buffer is full, and then beats of all IDs wait. The fill buffer frees its slots at each
+  install, which does not depend on any response channel.
+
+
+AXI4-Lite subordinate
+=====================
+
+- Addresses are 12-bit byte addresses of 32-bit registers.
+- ``AW`` and ``W`` may come in either order or together. The write takes place once both are taken, and
+  ``B`` follows.
+- ``BRESP`` and ``RRESP`` are always OKAY.
+- A write with ``WSTRB`` other than ``0xF`` is ignored.
+- Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored.
+- Register writes take effect in the order the subordinate takes them.
+- A read of a ``clk`` register samples it once, at some cycle between the read's address handshake and
+  ``RVALID``.
+
+
+Register map
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 10 56
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``0x000``
+     - ``CTRL``
+     - RW
+     - Enable and flush.
+   * - ``0x004``
+     - ``STATUS``
+     - RO
+     - Idle, initializing, flush busy.
+   * - ``0x008``
+     - ``CONFIG``
+     - RO
+     - Lanes, slices and ports.
+   * - ``0x100 + 16t``
+     - ``DESC_CTRL(t)``
+     - RW
+     - Table t's enable and format, t = 0 to 15.
+   * - ``0x104 + 16t``
+     - ``DESC_BASE_LO(t)``
+     - RW
+     - Table t's base, bits 31:5.
+   * - ``0x108 + 16t``
+     - ``DESC_BASE_HI(t)``
+     - RW
+     - Table t's base, bits 47:32.
+   * - ``0x200 + 8s``
+     - ``HITS(s)``
+     - RO
+     - Slice s's hit counter, s = 0 to 7.
+   * - ``0x204 + 8s``
+     - ``MISSES(s)``
+     - RO
+     - Slice s's miss counter.
+
+Every other address, ``0x10C + 16t`` included, is unmapped. Bits not listed below read 0 and are
+ignored on writes. All registers reset with ``rst_n``, none with ``ctrl_rst_n``.
+
+CTRL
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 56
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``enable``
+     - RW
+     - 0
+     - Opens the lookup ports.
+   * - 1
+     - ``flush``
+     - W
+     - 0
+     - Writing 1 starts a flush. Reads 0.
+   * - 31:2
+     - reserved
+     - RO
+     - 0
+     -
+
+STATUS
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 56
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``idle``
+     - RO
+     - 0
+     - No accepted lookup is in the routers, the distribution or a slice's input queues, S0 to S2,
+       parking queue, miss-merge table or fill buffer, and no slice is sweeping. This is the condition
+       that a flush waits for.
+   * - 1
+     - ``initializing``
+     - RO
+     - 1
+     - The slices are sweeping their tags after reset. It reads 1 from the end of the ``clk`` reset until
+       all slices have finished.
+   * - 2
+     - ``flush_busy``
+     - RO
+     - 0
+     - A flush runs.
+
+CONFIG
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 10 10 56
+
+   * - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - 7:0
+     - ``lanes``
+     - RO
+     - 8
+     - ``LANES``, elements per beat.
+   * - 11:8
+     - ``slices``
+     - RO
+     - 8
+     - Slices.
+   * - 15:12
+     - ``ports``
+     - RO
+     - 2
+     - Lookup ports.
+
+``CONFIG`` reads ``0x00002808`` at eight lanes.
+
+Table descriptors
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 10 10 36
+
+   * - Register
+     - Bits
+     - Field
+     - Access
+     - Reset
+     - Meaning
+   * - ``DESC_CTRL(t)``
+     - 0
+     - ``enable``
+     - RW
+     - 0
+     - The table's lookups are served. When 0 they get an error beat.
+   * - ``DESC_CTRL(t)``
+     - 1
+     - ``wide``
+     - RW
+     - none
+     - 1 for 8-bit values, 0 for 4-bit.
+   * - ``DESC_CTRL(t)``
+     - 3:2
+     - ``length``
+     - RW
+     - none
+     - Length code L, value bytes 16(L+1).
+   * - ``DESC_BASE_LO(t)``
+     - 31:5
+     - ``base``
+     - RW
+     - none
+     - Base address bits 31:5. Bits 4:0 read 0.
+   * - ``DESC_BASE_HI(t)``
+     - 15:0
+     - ``base``
+     - RW
+     - none
+     - Base address bits 47:32.
+
+Fields with no reset hold no defined value until they are written.
+
+- While the table is enabled, a write to ``DESC_BASE_LO`` or ``DESC_BASE_HI`` is ignored, and a write to
+  ``DESC_CTRL`` changes only ``enable``.
+- While the table is disabled, a write to ``DESC_CTRL`` takes all three fields. Writing ``enable`` = 1
+  then applies the new format and enables the table in the same write.
+
+Counters
+--------
+
+``HITS(s)`` and ``MISSES(s)`` are 32-bit counters that wrap, reset to 0. Each lookup taken by a port
+counts once, in its slice, at its final S1 decision: a hit counts in ``HITS``, and an allocation or a
+merge counts in ``MISSES``. Waiter replays, error lookups and passes of a parked lookup that park again
+do not count.
+
+
+Ports of erc_slice
+==================
+
+All slice ports are on ``clk``, except ``rst_n`` (the raw pin, synchronized inside the slice) and the
+static test inputs. Request and fill fields are meaningful only with their valid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - Raw ``rst_n`` from the top's pin, buffered.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - As on the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - The slice's four chains. ``scan_out`` is low until scan insertion.
+   * - ``req0_valid``
+     - in
+     - 1
+     - One request this cycle. The top sends one only with a request credit.
+   * - ``req0_hash``
+     - in
+     - 29
+     - Hash bits 31:3. Bits 7:0 are the set, bits 28:8 the way tag.
+   * - ``req0_tag``
+     - in
+     - 8
+     - The lookup's tag.
+   * - ``req0_error``
+     - in
+     - 1
+     - The table is disabled. Answer with one error beat and allocate nothing.
+   * - ``req0_wide``
+     - in
+     - 1
+     - 1 for 8-bit values, 0 for 4-bit.
+   * - ``req0_length``
+     - in
+     - 2
+     - Length code.
+   * - ``req0_addr``
+     - in
+     - 43
+     - Row byte address bits 47:5.
+   * - ``req0_spare``
+     - in
+     - 1
+     - Tied low by the top, unread by the slice.
+   * - ``req0_credit``
+     - out
+     - 1
+     - Registered pulse: one request left the port 0 input queue.
+   * - ``req1_*``
+     - in, out
+     -
+     - As ``req0_*``, without ``spare``.
+   * - ``rsp_*``
+     - in, out
+     -
+     - The response channel, as ``rsps_*`` on the top.
+   * - ``miss_valid``
+     - out
+     - 1
+     - Registered. One miss request, sent only with a miss credit.
+   * - ``miss_addr``
+     - out
+     - 43
+     - Row byte address bits 47:5.
+   * - ``miss_beats``
+     - out
+     - 2
+     - Beats of the row, 1 to 3.
+   * - ``miss_credit``
+     - in
+     - 1
+     - Pulse: the top freed one slot of this slice's miss queue.
+   * - ``fill_valid``
+     - in
+     - 1
+     - One R beat for this slice.
+   * - ``fill_data``
+     - in
+     - 256
+     - The beat's data.
+   * - ``fill_error``
+     - in
+     - 1
+     - ``RRESP`` was not OKAY on this beat.
+   * - ``fill_credit``
+     - out
+     - 2
+     - Registered: fill buffer slots freed this cycle, 0 to 3.
+   * - ``flush_start``
+     - in
+     - 1
+     - Pulse: sweep all tags now.
+   * - ``idle``
+     - out
+     - 1
+     - Registered. Input queues, S0 to S2, parking queue, miss-merge table and fill buffer are empty and
+       no sweep runs.
+   * - ``sweeping``
+     - out
+     - 1
+     - Registered. A tag sweep runs, after reset or a flush.
+   * - ``stat_hit``, ``stat_miss``
+     - out
+     - 1
+     - Registered pulses for the top's counters.
+
+The top and the slice keep these rules.
+
+- The top starts with four request credits per port and slice, two miss credits per slice (the slice's
+  count) and six fill credits per slice. Each credit counter restarts with its reset.
+- The top sends a request or a fill beat only with a credit, so the slice has no ready on them and takes
+  each one.
+- The slice sends a miss request only with a miss credit. The top returns the credit when it pops the
+  request from the miss queue, after the request's last AR handshake.
+- The top sends ``flush_start`` only while the slice is idle.
+
+
+Where requests meet
+===================
+
+Same key on both ports in one cycle
+-----------------------------------
+
+Both lookups go to one slice, one into each input queue. The slice's round robin decides which is issued
+first, and that order is free.
+
+- If the row is cached, both hit and both rows leave on the slice's channel in issue order.
+- If it is not, the first allocates an entry and the second, when it reaches S1, sees the allocation and
+  merges. One read is made. After the install both waiters replay, the allocating lookup first.
+  ``MISSES(s)`` rises by two.
+- If the table is disabled, each gets one error beat.
+
+Lookups of different keys for one slice from both ports are ordered the same way.
+
+Miss on a row in flight
+-----------------------
+
+A lookup that misses on a key with a busy entry merges if the entry's install write has not been issued
+and the entry has fewer than four waiters. It then gets the row after the install. Otherwise it parks,
+and it is retried at the next install or freed entry in the slice. A lookup that reaches S1 after the
+write hits. A row is never read twice while it is in flight.
+
+Hit on a set being installed
+----------------------------
+
+An install holds the slice's S0 for three cycles (read, compute, write), and no lookup is issued in
+them. A lookup issued before the install's read sees the old set and returns the row it hit, even if the
+install evicts that row. A lookup issued after the write sees the new set. A lookup for another key of
+the set misses and parks while the entry is busy, because a set has at most one busy entry.
+
+Two rows of one slice in flight
+-------------------------------
+
+Two rows in flight in one slice are always in different sets. Their reads go out in allocation order
+under the slice's ID, the fills return in that order, and the rows are installed in that order. The
+order of the answers to their waiters is free.
+
+Beats of different slices on R
+------------------------------
+
+Beats of different IDs may interleave at any beat, and each goes to the slice that ``RID`` names. Beats
+of one ID keep their order. A beat for a slice with a full fill buffer holds ``m_axi_rready`` low for all
+IDs until that slice's next install frees its slots.
+
+Descriptor write
+----------------
+
+A lookup uses the descriptor in force in its router cycle, the cycle after its port takes it, and keeps
+that format and address until it is answered. A table's format and base can change only while the table
+is disabled.
+
+- Disabling a table does not touch lookups already past the router. Later lookups for the table get one
+  error beat each, and rows of the table stay cached.
+- A table whose format or base is rewritten without a flush between disabling and enabling it can hit on
+  rows cached under the old descriptor. The content of such a hit is not specified.
+
+Flush
+-----
+
+The lookup ports close when the flush is written and reopen when ``STATUS.flush_busy`` clears, if
+``CTRL.enable`` is 1 then. A write of ``CTRL`` with both bits set enables the ports and starts the
+flush, so the ports open when it ends. A flush written while the slices sweep after reset waits for the
+sweep.
+
+- Every lookup taken before the flush is answered with data read before the sweep. If its channel is
+  held, its row can leave after ``flush_busy`` clears.
+- Every row read from memory for those lookups is installed before the sweep, so no row read before the
+  flush is installed after it.
+- A lookup taken after the flush finds all tags invalid.
+
+Register read and write
+-----------------------
+
+A read and a write of the same register that are in the subordinate together are served in either
+order, so the read returns the value before or after the write. A counter read returns the count at one
+cycle and does not stop the counter.
+
+Resets
+------
+
+A domain enters reset at the second rising edge of its clock after its pin falls and leaves it at the
+second rising edge after the pin rises. The minimum reset length is given under Resets in the
+specification. While a domain is in reset its handshake outputs are low, so no port takes a transfer.
+Transfers completed before the domain entered reset belong to the traffic that the reset drops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Outcome at the ports
+   * - ``rst_n`` alone
+     - ``lk*_ready``, ``rsp*_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` go low. Lookups that were
+       taken and not answered are never answered, and a row being sent stops without its last beat. The
+       fabric's AXI4 port resets with ``rst_n``, so no read is outstanding across it and no beat from
+       before it is delivered. All registers take their reset values, so all tables are disabled and
+       ``CTRL.enable`` is 0. The AXI4-Lite port takes no new transfer until the ``clk`` domain has left
+       reset. A transfer it took before completes afterwards: a write is dropped and a read returns the
+       register's reset value. After the reset ``STATUS.initializing`` is 1 until the sweep ends.
+   * - ``ctrl_rst_n`` alone
+     - The AXI4-Lite port's outputs go low and responses it owed are lost. A write that it took is either
+       applied whole or dropped, and no write appears that it did not take. Lookups, responses, AXI4
+       traffic, registers and tags are untouched.
+   * - both
+     - Both of the above. Everything resets.
+
+After either reset a port takes its first transfer when its ready rises. Lookups need ``CTRL.enable``
+= 1 first. Lookups taken while the slices sweep wait in the input queues and are answered after the
+sweep.

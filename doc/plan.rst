@@ -1,0 +1,917 @@
+=========================
+Euanthe-ERC specification
+=========================
+
+Euanthe-ERC is an embedding row cache with in-line dequantization. It sits between an inference
+accelerator's lookup engine and one HBM stack. It takes row lookups on two ports, finds each row in one
+of eight slices, converts the row's 4- or 8-bit values to FP32 with the row's BF16 scale and bias, and
+streams the elements to the pooling adders on one response channel per slice. Misses are read over a
+256-bit AXI4 read manager, and software programs the block over AXI4-Lite.
+
+We build it in ASAP7 for 850 MHz as two levels: the top ``erc_top`` and eight copies of the hardened
+slice ``erc_slice``. The ports, the register map and the outcome of colliding requests are given in the
+interface specification. This document gives the structure, the formats and the budgets behind them.
+
+
+Units
+=====
+
+The top holds everything that all slices share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Unit
+     - Place
+     - Work
+   * - Lookup input stage
+     - north centre
+     - Two-entry skid per port, so that ``lk*_ready`` comes from a register.
+   * - Router
+     - north centre
+     - One per port. Hash, descriptor read, row address, request credits per slice.
+   * - Request distribution
+     - north strip
+     - Per port, a strip register above each slice that drives the slice's request input.
+   * - Control registers
+     - north strip
+     - Control word, sixteen table descriptors, status, hit and miss counters, flush sequencing.
+       All are ``clk`` flops.
+   * - AXI4-Lite subordinate
+     - west strip
+     - Runs on ``ctrl_clk`` and writes the control registers over the register bus.
+   * - Reset synchronizers
+     - west strip
+     - One per clock domain.
+   * - Miss arbiter and AXI4 manager
+     - south centre
+     - A two-entry miss queue per slice, round-robin arbiter, 4 KB split, AR register, R skid.
+   * - Fill bus
+     - south strip
+     - Centre register, then a strip register per slice, so all slices see the same latency.
+
+A slice holds six 256x128 single-port SRAMs (``fakeram_256x128``) and the logic around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - Work
+   * - Input queues
+     - One per port, four entries each, equal to the router's credits.
+   * - S0 arbiter
+     - Picks one operation per cycle and drives the address, enable and write of all six SRAMs.
+   * - Tag lookup
+     - Compares the set's four ways against the lookup in S1.
+   * - Miss-merge table
+     - Eight entries, each with up to four waiters.
+   * - Parking queue
+     - Four lookups that could neither hit, merge nor allocate.
+   * - Fill buffer
+     - Six 256-bit beat slots used as a ring.
+   * - Fill packer
+     - Builds the new tag and metadata words and sends each row word to its bank.
+   * - Tag sweep
+     - Writes all 256 tag words invalid after reset and on a flush.
+   * - Rotator
+     - Aligns the hit row to word 0 in S2.
+   * - Row queue
+     - Four rows of values with their scale, bias and format.
+   * - Element select
+     - Picks the next beat's elements in S3.
+   * - Dequantize lanes
+     - ``LANES`` lanes, three stages each.
+   * - Response register
+     - With a two-entry skid, so that ``rsp_ready`` goes only into flops.
+
+``LANES`` is set in the package ``erc_pkg``. We plan eight lanes and accept six to ten after trial
+synthesis. Throughput follows the lane count.
+
+The slice is split into a control part (``erc_slice_control``) and a datapath (``erc_slice_datapath``).
+Control owns S0, the S1 decision, the miss-merge table, parking, the fill buffer, install, sweep, credits,
+the slice's status outputs and the inputs of all six SRAMs. The datapath owns the capture of the read data at the
+end of S1, S2 to S3, the lanes and the response register. The signals between them are fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``s1_capture``
+     - control to datapath
+     - S1 holds a lookup this cycle (a control flop, not the hit decision). The datapath registers
+       ``s1_bank_data`` and ``s1_meta_word`` at the end of the cycle.
+   * - ``s1_bank_data[511:0]``
+     - SRAMs to datapath
+     - Bank b's read data in bits ``[128b+127:128b]``, straight from the macros.
+   * - ``s1_meta_word[127:0]``
+     - SRAM to datapath
+     - The metadata word, straight from the macro.
+   * - ``s2_write``
+     - control to datapath
+     - Registered at the end of S1. Write one row (a hit or an error row) into the row queue this
+       cycle from the data captured at the end of the previous cycle.
+   * - ``s2_error``
+     - control to datapath
+     - The row is an error row.
+   * - ``s2_start[1:0]``, ``s2_way[1:0]``
+     - control to datapath
+     - The hit way's start word and way slot (selects scale and bias).
+   * - ``s2_wide``, ``s2_length[1:0]``
+     - control to datapath
+     - The row's format.
+   * - ``s2_tag[7:0]``, ``s2_port``
+     - control to datapath
+     - The lookup's tag and port.
+   * - ``row_done``
+     - datapath to control
+     - Registered pulse: one row queue slot is free (its last beat left S3).
+
+Control keeps the count of free row queue slots. It starts at four, falls by one at each issue, and rises
+by one when S2 writes nothing for an issued lookup and on each ``row_done``.
+
+Each lane is an ``erc_dequant_lane`` without reset: inputs ``clk``, ``advance``, ``value[7:0]``,
+``scale[15:0]``, ``bias[15:0]`` and output ``result[31:0]``. It has three register stages (D1 to D3)
+that load only when ``advance`` is 1, so ``result`` is the element for the inputs presented three
+advancing edges earlier. A 4-bit value arrives zero-extended.
+
+
+Top level pipeline
+==================
+
+Edges are numbered from the edge at which a lookup port accepts a request (E0).
+
+- **Input stage (E0).** The lookup enters a two-entry skid. ``lk*_ready`` is a register, and it is low
+  while ``CTRL.enable`` is 0, while a flush runs, and while the skid is full.
+- **Router (E1).** The router hashes the key, reads the table descriptor, computes the row address and
+  checks the request credit of the target slice. It loads its output register at E1. A lookup carries its
+  table format and row address from here on, so a later descriptor write does not change it. A lookup for a
+  disabled table is still sent, marked as an error. A lookup whose slice has no credit waits in the router
+  and holds the port (head of line).
+- **Distribution (E2, E3).** Each router register is broadcast east and west to one strip register above
+  each slice (E2), which drives that slice's request input. The slice writes its input queue at E3.
+  Request credits (four per port and slice) come back through the slice's credit flop and a strip
+  register.
+- **Miss path.** A slice's miss request (row address and beat count) passes a south strip register into
+  that slice's two-entry miss queue at the south centre. A round-robin arbiter picks a queue and loads the
+  AR register. A row that crosses a 4 KB boundary is sent as two bursts under the slice's ID, the first
+  up to the boundary. The queue entry is popped after its last AR handshake, and the slice gets its miss
+  credit back.
+- **Fill path.** ``m_axi_rready`` comes from a register. R beats land in a two-entry skid at the south
+  centre and travel on the fill bus (centre register, then a strip register per slice) to the slice that
+  ``m_axi_rid`` names. A beat leaves the skid only when that slice has a fill credit. The top starts with
+  six credits per slice, one per beat slot.
+- **Register bus.** The AXI4-Lite subordinate in the west strip writes a control register with a strobe
+  one ``clk`` cycle long. Reads sample the ``clk`` flops directly. Both are timed as synchronous paths,
+  because ``ctrl_clk`` is ``clk`` divided by two from the same source.
+
+
+Slice pipeline
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - S0
+     - Input queues and arbiter. The chosen operation drives the address, enable and write of all six
+       SRAMs, which sample them at the end of S0.
+   * - S1
+     - Tag, metadata and all four data banks are read. Tag compare, match against the miss-merge table,
+       the decision, and the table update at the end of the cycle. The 512 bits of bank data and the
+       metadata word are registered for S2.
+   * - S2
+     - The rotator aligns row word 0, the way's scale and bias are selected, and the row queue is written.
+   * - S3
+     - Element select for the next beat, with no gap between rows.
+   * - D1 to D3
+     - Dequantize lanes.
+   * - OUT
+     - Response register with a two-entry skid. The pipeline's advance is decided from registered state
+       only, and ``rsp_ready`` goes only into flops.
+
+The SRAMs sample their inputs at the end of S0 and deliver read data during S1. Read data is needed
+only in S1, so S1 registers everything that later stages use.
+
+The S0 arbiter takes one operation per cycle in this priority:
+
+#. the tag sweep (after reset or a flush, to the exclusion of everything else),
+#. an install,
+#. a waiter replay,
+#. a released parked lookup,
+#. the two port queues, round robin.
+
+A lookup of any kind is issued only if a row queue slot is reserved for it and the parking queue has a
+free slot for it and one for the lookup now in S1. The slot is reserved at issue and returned at S2 when
+the lookup writes no row. A port queue returns a request credit (``reqN_credit``) when a request leaves
+it.
+
+The tag compare, the match against the miss-merge table and the merge-or-allocate decision finish in the
+cycle of the tag read, and the table is written at the end of it. The next lookup in S1 therefore sees
+the allocation. This is the slice's critical loop (see Timing budgets).
+
+
+Formats
+=======
+
+Key and hash
+------------
+
+A key holds the table ID in bits 31:28 (sixteen tables) and the row index in bits 27:0.
+
+The router hashes the whole key with one xorshift32 step, on 32 bits::
+
+   h = key
+   h = h ^ (h << 13)
+   h = h ^ (h >> 17)
+   h = h ^ (h << 5)
+
+Bits 2:0 of ``h`` select the slice, bits 10:3 the set and bits 31:11 are the way tag. The slice receives
+``h[31:3]`` as ``reqN_hash``. The step is a bijection, so within a slice an equal set and way tag means
+an equal key.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - h
+     - Slice
+     - Set
+     - Way tag
+   * - ``0x00000001``
+     - ``0x00042021``
+     - 1
+     - 4
+     - ``0x000084``
+   * - ``0x12345678``
+     - ``0x87985AA5``
+     - 5
+     - 84
+     - ``0x10F30B``
+
+Table descriptor
+----------------
+
+Each table has a descriptor: enable, ``wide`` (1 for 8-bit values, 0 for 4-bit), a length code L and a
+32-byte aligned base address (bits 47:5). The register fields are given in the interface specification.
+
+Rows in memory
+--------------
+
+A row is its value bytes, then the BF16 scale and the BF16 bias, each two bytes little endian. Memory is
+little endian, so byte k of a beat is ``rdata[8k+7:8k]``. Rows start on 32-byte boundaries.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Length code
+     - Value bytes V
+     - Elements, 8-bit
+     - Elements, 4-bit
+     - Row bytes
+     - Stride (32-byte beats)
+     - Cache words
+   * - 0
+     - 16
+     - 16
+     - 32
+     - 20
+     - 1
+     - 1
+   * - 1
+     - 32
+     - 32
+     - 64
+     - 36
+     - 2
+     - 2
+   * - 2
+     - 48
+     - 48
+     - 96
+     - 52
+     - 2
+     - 3
+   * - 3
+     - 64
+     - 64
+     - 128
+     - 68
+     - 3
+     - 4
+
+- The row address is ``base + index * stride * 32`` modulo 2\ :sup:`48`.
+- An 8-bit element k is byte k. A 4-bit element k is in byte k/2, bits 3:0 for even k and bits 7:4 for
+  odd k. Values are unsigned.
+- The scale is at bytes V and V+1 of the row and the bias at bytes V+2 and V+3. The value bytes lie in
+  beats 0 and 1, and the scale and bias in beat V/32.
+- The cache keeps only the value bytes, as L+1 words of 16 bytes. The scale and bias go to the metadata
+  word.
+
+Tag and metadata words
+----------------------
+
+The tag array and the metadata array each hold one 128-bit word per set, with way w in bits
+``[32w+31:32w]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Word
+     - Bits of a way
+     - Field
+   * - tag
+     - 0
+     - valid
+   * - tag
+     - 21:1
+     - way tag (hash bits 31:11)
+   * - tag
+     - 23:22
+     - start word
+   * - tag
+     - 25:24
+     - length, in words minus one
+   * - tag
+     - 27:26
+     - age
+   * - tag
+     - 31:28
+     - zero
+   * - metadata
+     - 15:0
+     - scale
+   * - metadata
+     - 31:16
+     - bias
+
+Data bank b (0 to 3) holds word b of each set, 16 bytes. A row of N words that starts at word s
+occupies banks s, s+1, ... modulo 4, and row word k is in bank (s+k) mod 4.
+
+Ring packing
+------------
+
+A way's age is the number of valid ways older than it, so 0 is the oldest. Rows leave a set only from
+the oldest end, and a new row is appended after the youngest. The valid ways therefore sit next to each
+other in age order around the four words, and the free words form one run after the youngest row.
+
+An install of N words works as follows.
+
+- Evict the oldest ways until the used words plus N are at most four.
+- Each survivor's age drops by the number evicted, and the new way's age is the number of survivors.
+- The new row starts at the youngest survivor's start plus its number of words (its length field plus
+  one), modulo 4. With no survivors it starts at word 0.
+- The new way takes the lowest free way slot.
+- Hits do not change ages, so replacement is first in, first out.
+
+Survivors never move. Each bank is its own macro with its own write enable, so an install writes only
+the banks of the new row, plus the whole tag word and the whole metadata word.
+
+Dequantization
+--------------
+
+An element is ``v * scale + bias``, where v is the unsigned value (0 to 15 or 0 to 255). The sum is
+computed exactly and rounded once to FP32, to nearest even. The product keeps an extended exponent, and
+overflow is decided only after the final rounding. Rounding gives a 24-bit significand with an unbounded
+exponent, and then the range rules below apply.
+
+- A BF16 subnormal scale or bias is read as a zero of the same sign.
+- A rounded magnitude of 2\ :sup:`128` or more gives infinity of the result's sign.
+- A rounded magnitude below 2\ :sup:`-126` gives zero of the result's sign. All operands are multiples of
+  2\ :sup:`-133`, so such a result is always exact.
+- A NaN scale or bias, zero times infinity, and infinity plus an infinity of the other sign give the
+  canonical NaN ``0x7FC00000``.
+- An infinite scale with v > 0 gives an infinite product with the scale's sign. A finite bias leaves it
+  unchanged, and an infinite bias of the same sign too. A finite product plus an infinite bias gives
+  that infinity.
+- The product's sign is the scale's sign, including the zero product of v = 0.
+- An exact zero sum is +0, unless both the product and the bias are -0, which gives -0.
+
+The cases below follow from the definition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - v
+     - scale
+     - bias
+     - result
+     - case
+   * - 5
+     - ``0x3F80``
+     - ``0x0000``
+     - ``0x40A00000``
+     - 5.0
+   * - 15
+     - ``0x3DCD``
+     - ``0x4049``
+     - ``0x40948C00``
+     - 4.64208984375
+   * - 3
+     - ``0x3E00``
+     - ``0xBF80``
+     - ``0xBF200000``
+     - -0.625
+   * - 1
+     - ``0x4380``
+     - ``0x3780``
+     - ``0x43800000``
+     - half an ulp, tie to even (down)
+   * - 1
+     - ``0x4380``
+     - ``0x3840``
+     - ``0x43800002``
+     - one and a half ulp, tie to even (up)
+   * - 2
+     - ``0x7F00``
+     - ``0xFF00``
+     - ``0x7F000000``
+     - product 2\ :sup:`128` stays finite
+   * - 255
+     - ``0x7F7F``
+     - ``0x0000``
+     - ``0x7F800000``
+     - overflow
+   * - 3
+     - ``0x0081``
+     - ``0x8180``
+     - ``0x80000000``
+     - below 2\ :sup:`-126`, flushed to -0
+   * - 1
+     - ``0x0040``
+     - ``0x8000``
+     - ``0x00000000``
+     - subnormal scale read as +0
+   * - 0
+     - ``0xBF80``
+     - ``0x8000``
+     - ``0x80000000``
+     - -0 plus -0
+   * - 0
+     - ``0xBF80``
+     - ``0x0000``
+     - ``0x00000000``
+     - -0 plus +0
+   * - 1
+     - ``0x7F80``
+     - ``0x3F80``
+     - ``0x7F800000``
+     - infinite scale
+   * - 0
+     - ``0x7F80``
+     - ``0x0000``
+     - ``0x7FC00000``
+     - zero times infinity
+   * - 1
+     - ``0x7F80``
+     - ``0xFF80``
+     - ``0x7FC00000``
+     - infinity minus infinity
+   * - 1
+     - ``0x7FC1``
+     - ``0x0000``
+     - ``0x7FC00000``
+     - NaN scale
+
+
+Registers
+=========
+
+The register map is in the interface specification. All registers are ``clk`` flops. The routers read
+the descriptors every cycle, so the descriptors must not sit on ``ctrl_clk``.
+
+A descriptor's format and base can change only while the table is disabled, and a lookup for a disabled
+table allocates nothing. Together with the flush, this keeps a row read under an old descriptor out of the
+cache once the table is enabled again.
+
+
+Miss handling
+=============
+
+S1 decision
+-----------
+
+A lookup that is not an error is decided in S1 by the first rule that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Rule
+     - Condition
+     - Action
+   * - 1
+     - A valid way of the set has the lookup's way tag.
+     - Hit. The row goes to the row queue.
+   * - 2
+     - An entry holds the key, accepts merges and has fewer than four waiters.
+     - Merge. The lookup's tag and port join the waiter list.
+   * - 3
+     - An entry holds the key but cannot take it.
+     - Park.
+   * - 4
+     - An entry for another key of the same set is busy.
+     - Park.
+   * - 5
+     - An entry is free.
+     - Allocate the lowest free entry and queue a miss request. The lookup is its first waiter.
+   * - 6
+     - None of the above.
+     - Park.
+
+An error lookup (``reqN_error``, a disabled table) skips the tables and writes one error row into the row
+queue.
+
+Rule 4 keeps one busy entry per set. No install can then evict a row whose waiters have not yet replayed,
+so a waiter always hits.
+
+Entries
+-------
+
+An entry holds a busy bit, the hash (29 bits), the row address, ``wide``, the length code, an error bit,
+a waiter list of up to four tag and port pairs (the allocating lookup first) and a state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - State
+     - Meaning
+   * - PENDING
+     - Allocated. The miss request is not sent yet.
+   * - SENT
+     - The miss request went to the top.
+   * - FILLED
+     - All beats of the row are in the fill buffer.
+   * - INSTALLING
+     - The install read is issued and its write is not.
+   * - REPLAY
+     - The waiters re-enter S0, one per cycle.
+
+The entry is free again when its last waiter has been issued. It accepts merges until the install's write
+is issued. No lookup is in S1 between the install read and the write, so nothing can slip between them.
+
+Miss requests leave the slice in allocation order, one per miss credit. The slice starts with two miss
+credits, one per slot of its miss queue at the top. The top gives one back when it pops the queue entry,
+after the entry's last AR handshake.
+
+Parking
+-------
+
+The parking queue holds four lookups in order. When an entry is freed or an install is issued, all
+parked lookups are marked released, and the released lookups re-enter S0 in order, above the ports. One that
+fails again parks again. A parked lookup does not spin in S0, so the ports keep their slots while a
+hot row is out.
+
+Fill buffer and install
+-----------------------
+
+Fills for one slice come back in allocation order, because each slice reads under its own AXI ID. The
+slice counts the beats of each row from the entry's length code (the stride in the row table) and does
+not use RLAST. A row takes consecutive slots of the six-slot ring, wrapping.
+
+When a row is complete, its entry is FILLED and the install takes the SRAM ports for three cycles.
+
+#. Cycle c: the install reads the set's tag and metadata words.
+#. Cycle c+1: S1 computes the new tag word, metadata word, start word and bank enables and registers
+   them. Nothing is issued in S0.
+#. Cycle c+2: the write is issued to the tag array, the metadata array and the banks of the new row.
+   Bank b gets row word (b - start) mod 4.
+
+Lookups resume at c+3. The row's fill buffer slots are freed, through ``fill_credit``, when the write is
+issued, so taking fill beats never waits on a response channel. The entry's waiters then replay. A
+waiter re-enters S0 as a lookup, with its hash, format and address from the entry, and it hits.
+
+If any beat of a row has ``fill_error`` set, nothing is installed, and each waiter replays as an error
+lookup that produces one error beat.
+
+Tag sweep
+---------
+
+After the ``clk`` domain leaves reset, and on a flush, each slice writes its 256 tag words invalid, one
+per cycle. The sweep owns S0. Requests wait in the input queues, and no request credit comes back until
+they leave.
+
+
+Resets
+======
+
+There are two reset pins, ``rst_n`` for the ``clk`` domain and ``ctrl_rst_n`` for the ``ctrl_clk``
+domain. Both are active low and asynchronous at the pins.
+
+- Each domain has an ``erc_reset_sync`` in the west strip, and each slice has its own, fed from the raw
+  ``rst_n`` through buffers. The synchronizer is two flops without asynchronous clear that sample the
+  pin, so both assertion and release are synchronized. In ``test_mode`` its output is the pin.
+- Control flops (valid bits, pointers, counters, credits, state machines) have a synchronous reset from
+  the synchronizer. Data flops have none, and no other logic sees the raw pin.
+- Every handshake output is its register ANDed with its domain's synchronized reset, both flop outputs,
+  so it changes only at a clock edge. The AXI4-Lite readies and valids are also ANDed with the ``clk``
+  domain's synchronized reset, retimed into ``ctrl_clk`` as a synchronous path.
+- A domain enters reset at the second rising edge of its clock after its pin falls, and leaves it at the
+  second rising edge after the pin rises. Its handshake outputs are low in between.
+
+The slices' synchronizers can release one cycle apart from the top's, because the raw reset reaches them
+through buffers. Nothing is sent to a slice until software opens the ports, so the difference does no
+harm. ``STATUS.initializing`` must still read 1 from the end of the reset until every slice has finished
+its sweep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - All ``clk`` state resets: routers, distribution, slices (whose tags are swept again), miss path,
+       AXI4 manager, control word, descriptors (all tables disabled) and counters. Lookups in flight are
+       dropped and never answered. ``rst_n`` is the AXI4 interface's ARESETn, so the fabric's port resets
+       with it, and no read is outstanding across the reset. The AXI4-Lite side does not reset. It takes
+       no new transfer while the ``clk`` domain is in reset, and a transfer accepted before completes
+       afterwards (a write is dropped, a read returns the reset value).
+   * - ``ctrl_rst_n`` alone
+     - Only the AXI4-Lite subordinate resets. Responses it owed are lost, because ``ctrl_rst_n`` is the
+       AXI4-Lite interface's ARESETn and its manager resets too. Registers, tags and traffic are untouched,
+       and the reset never produces a register write.
+   * - both
+     - Everything resets.
+
+Minimum length
+--------------
+
+Either reset must be held low for at least 4 ``ctrl_clk`` cycles (8 ``clk`` cycles), with both clocks
+running.
+
+- For ``ctrl_rst_n``, the synchronizer needs two ``ctrl_clk`` edges to assert, and the synchronous resets
+  take effect at the third.
+- For ``rst_n``, the ``clk`` domain needs three ``clk`` edges in the same way, and the ``ctrl_clk`` flop
+  that gates the AXI4-Lite port must also sample the ``clk`` domain's reset.
+- Four ``ctrl_clk`` cycles cover both with at least one cycle to spare, so we use one figure for both.
+
+
+Flush
+=====
+
+Writing ``CTRL.flush`` starts a flush and sets ``STATUS.flush_busy``.
+
+#. The routers close the lookup ports.
+#. The top waits until every accepted lookup has finished its pass through the slices: router and
+   distribution registers empty, all request credits back, all slices idle. A slice is idle when its
+   input queues, S0 to S2, parking queue, miss-merge table and fill buffer are empty and no sweep runs.
+#. The top pulses ``flush_start`` to all slices, and each sweeps its tags.
+#. When no slice is sweeping, ``STATUS.flush_busy`` clears and the ports reopen if ``CTRL.enable`` is 1.
+
+Every miss is therefore installed before the sweep, and no row fetched before a flush is installed after
+it. Rows already in the row queues and lanes are not part of a slice's idle condition. They stream out
+during and after the flush.
+
+
+Latency and throughput
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - A hit without contention
+   * - E0
+     - The lookup port accepts the request.
+   * - E1
+     - Router register.
+   * - E2
+     - Strip register above the slice.
+   * - E3
+     - Slice input queue.
+   * - E4
+     - End of S0. The SRAMs sample the address.
+   * - E5
+     - End of S1. Decision registered.
+   * - E6
+     - End of S2. Row queue written.
+   * - E7
+     - End of S3.
+   * - E8 to E10
+     - D1 to D3.
+   * - E11
+     - Response register loaded, ``rsp_valid`` visible.
+   * - E12
+     - First beat taken with ``rsp_ready`` high.
+
+A hit's latency, from the request's accepting edge to the edge that takes its first beat, is 12 cycles.
+The limit is 15 cycles, so we keep 3 cycles of margin. The bench's latency run reports the worst case of
+isolated hits.
+
+Each slice streams one beat of ``LANES`` elements per cycle with no gap between rows. A row of E
+elements takes ceil(E / ``LANES``) beats, so at eight lanes a 64-element row takes eight beats, and with
+lookups spread evenly the block delivers one 64-element row per cycle. That needs one lookup per cycle
+over both ports, against the two that the ports can take.
+
+- Request credits do not limit this. The credit loop from the router register back to the router's
+  counter is about six cycles, so four credits let one port send four lookups to one slice in any six
+  cycles. An evenly spread workload sends each slice one lookup per eight cycles.
+- The row queue does not limit it either. A slot is held from issue for about five cycles plus the
+  row's beats. Four slots therefore keep a channel busy for rows of two beats or more, and the shortest
+  row at eight lanes has two beats.
+
+Throughput is measured as beat occupancy of the response channels. The bench's workload run takes at
+least 2,000 hits of 64-element rows after warm-up, spread evenly over the slices, and reports the beats,
+rows and cycles. The goal is ``beats / (8 * cycles)`` of at least 0.95.
+
+
+Floorplan and clocking
+======================
+
+Outline
+-------
+
+The outline follows from the cell area at 52% utilization, with the SRAMs counted in the area. Until the
+first synthesis we use planning figures: 4,300 um\ :sup:`2` of slice cells (the register inventory alone is
+6,300 to 7,800 flops) and 8,427 um\ :sup:`2` of SRAM (six macros of 16.72 x 84 um). These figures and
+everything derived from them below are replaced when the first synthesis reports the real area.
+
+- Slice area at 52%: (4,300 + 8,427) / 0.52 = 24,475 um\ :sup:`2`.
+- The die is eight slices in a row plus a 12 um west strip, seven 12 um channels and a 12 um east
+  strip, so it is 8w + 108 um wide. With 12 um strips north and south it is h + 24 um high.
+- A 5:1 die gives 8w + 108 = 5(h + 24), so 8w = 5h + 12. With w times h at 24,475 this gives
+  h = 196.7 um and w = 124.4 um.
+- We take a slice of 124.5 x 197 um (24,527 um\ :sup:`2`, 51.9%) and a die of 1,104 x 221 um (4.995:1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - die
+     - 1,104 x 221
+     -
+   * - slices
+     - 124.5 x 197
+     - Eight, in a row west to east, all R0.
+   * - north strip
+     - 12
+     - Lookup pins at the centre, input stages, routers, control registers, distribution registers,
+       response pins above their slices in slice order.
+   * - south strip
+     - 12
+     - Miss queues, arbiter and AXI4 manager at the centre with the AXI4 pins, fill bus.
+   * - west strip
+     - 12
+     - AXI4-Lite subordinate, clock and reset entry, reset synchronizers, scan ports.
+   * - channels and east strip
+     - 12
+     - Repeaters and clock taps.
+
+Top channels may be at most 12 um wide, and we use that width everywhere. The strips and channels
+cover 47,772 um\ :sup:`2`. The top's estimate of 14,000 cells comes to about 2,000 um\ :sup:`2` at the
+slice's cell size, so the cells do not set the width (planning figure). The slices use only M1 to M5, so
+the top's long buses (the two request broadcasts and the 256-bit fill bus) can run on M6 and M7 above
+them.
+
+Inside the slice
+----------------
+
+- The data banks stand in two columns of two macros, banks 0 and 1 in the west column and banks 2 and 3
+  in the east column, pins facing the centre. The macro's pins are on its west edge, so the west column
+  is mirrored and the east column is not.
+- The tag and metadata arrays stand back to back in the north centre. The tag pins face west, towards
+  the channel where the S1 loop logic sits, and the metadata pins face east (the metadata array is
+  mirrored).
+- A data column is 168 um high in a 197 um slice, which leaves about 29 um for halos and for the band
+  along the north edge that holds the response register. Across the slice the four macro widths take
+  66.9 um, which leaves about 29 um on each side of the tag and metadata pair before halos.
+- S3, the lanes, the rotator, the fill packer and the row queue sit in the south centre, where the read
+  data of all four banks meets. Only the response register and its skid sit under the response pins, so
+  256 bits travel north once.
+- Each macro keeps a halo and a channel for its pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - die north
+     - Lookup ports at the centre (84 pins). Response channels above their slices in slice order (277
+       pins per channel at eight lanes, one per 0.45 um of slice width).
+   * - die south
+     - AXI4 read manager at the centre (330 pins).
+   * - die west
+     - AXI4-Lite (106 pins), clocks, resets, ``scan_en``, ``test_mode`` and the 35 scan chain pairs.
+   * - slice north
+     - Request inputs and the response (450 pins on 124.5 um), clock near the centre.
+   * - slice south
+     - Miss request, fill, reset and scan.
+
+Layers and power
+----------------
+
+- Slices route on M1 to M5 and have their power pins on M5. The top routes signals up to M7. M8 and M9
+  carry the top's power grid.
+- The static IR-drop limit of 3% per rail is shared as 1% in the slice and 2% at the top, because the
+  drops of the two levels add.
+- Each SRAM is taken at 1.5 mW at full load, 9 mW per slice and 72 mW for the block.
+
+Clocks
+------
+
+- ``clk`` (1,176 ps) and ``ctrl_clk`` (2,352 ps) come from the same source with rising edges aligned, so
+  paths between them are timed as synchronous and no clock is asynchronous.
+- ``clk`` enters at the west edge, runs to the die centre and then through a balanced tree to eight taps
+  (one at each slice's clock pin) and to the strips. The top tree balances to the slices' registers,
+  not to their pins. A slice's clock pin is a sink with the insertion delay of its own tree, taken from
+  the slice's timing view at each corner, and the strip registers that talk to a slice hang on that
+  slice's branch.
+- ``ctrl_clk`` serves only the west strip. Its tree is built to ``clk``'s insertion delay at the register
+  bus, within 30 ps at both corners.
+- In a slice the SRAM clock pins arrive about 60 ps ahead of the registers. This meets the SRAM's input
+  hold without padding and gives the S1 loop time back.
+
+Scan
+----
+
+- Full scan with ``SDFH`` flops and ``ICGx1`` clock gates whose ``SE`` is ``scan_en``. Scan shift runs at
+  100 MHz, with both clocks at 10 ns.
+- Chains do not mix clocks. Each slice has four chains and the top has three, 35 in all, and each chain
+  has its own port pair on ``erc_top``.
+- ``test_mode`` bypasses the reset synchronizers.
+
+
+Timing budgets
+==============
+
+S1 loop
+-------
+
+The loop runs from the tag array's clock through the tag compare and the merge-or-allocate decision to
+the miss-merge table's flops. The SRAM's timing model is typical-only, so this budget is an estimate until
+the sign-off corners have an SRAM model of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Term
+     - ps
+     - Left
+   * - Clock period
+     - 1,176
+     - 1,176
+   * - Setup uncertainty
+     - -35
+     - 1,141
+   * - SRAM clock-to-q
+     - -218
+     - 923
+   * - SRAM clock ahead of the registers
+     - +60
+     - 983
+   * - 5% late derate on the clock-to-q
+     - -11
+     - 972
+   * - 5% derate on the launch and capture branches below their common point (planning figure:
+       branches of about 90 and 150 ps)
+     - -12
+     - 960
+   * - Capture flop setup (``SDFHx1``, slow corner, 80 ps data slew)
+     - -40
+     - 920
+   * - Reserved for the ECO's allocate term
+     - -60
+     - 860
+
+This leaves 860 ps for logic and wire, or about 820 ps before the 5% late derate. The loop must keep the
+60 ps of setup slack at sign-off.
+
+SRAM inputs
+-----------
+
+The SRAM's setup and hold are 50 ps each. With its clock 60 ps early, the path from an S0 register to an
+SRAM input loses 60 ps of setup and gains 60 ps of hold. At the fast corner a scan flop's clock-to-q is
+about 40 ps, so the hold of 50 ps plus the 8 ps uncertainty is met with about 40 ps to spare before
+derates. All 828 SRAM inputs of a slice (six macros of 138 inputs) then need no hold buffers.
+
+Clock-domain crossings
+----------------------
+
+The only synchronizers are the reset synchronizers. Paths between ``clk`` and ``ctrl_clk`` are ordinary
+synchronous paths, with the skew between the two trees held within 30 ps at the register bus.
+
+
+Reserved for the functional ECO
+===============================
+
+The ECO gives port 0 a reserve of miss-merge entries when a new control bit is set. The bit reaches each
+slice on ``req0_spare``, which the base top ties low and the base slice leaves unread. The ECO adds a term
+to the allocate decision inside the S1 loop, so the loop keeps 60 ps of setup slack at sign-off.
