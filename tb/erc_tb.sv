@@ -979,8 +979,10 @@ module erc_tb;
     r_handshake = s_axil_rvalid && s_axil_rready;
 
     // HANDSHAKES IN RESET
+    // A response owed when the clk domain alone enters reset is still given, because AXI4 never lets
+    // BVALID or RVALID fall before their handshake; only new requests are refused then.
     if (ctrl_cycle >= 2 && cycle >= 2 && (ctrl_in_reset || clk_in_reset)) begin
-      if (aw_handshake || w_handshake || b_handshake || ar_handshake || r_handshake) begin
+      if (aw_handshake || w_handshake || ar_handshake || (ctrl_in_reset && (b_handshake || r_handshake))) begin
         fail($sformatf("AXI4-Lite handshake (AW %0d W %0d B %0d AR %0d R %0d) while %s is in reset", aw_handshake,
                        w_handshake, b_handshake, ar_handshake, r_handshake, ctrl_in_reset ? "ctrl_clk" : "clk"));
       end
