@@ -2,7 +2,7 @@
 package erc_pkg;
 
   // SIZING
-  localparam int LANES = 8;                    // dequantize lanes per slice
+  localparam int LANES = 6;                    // dequantize lanes per slice
   localparam int SLICES = 8;
   localparam int PORTS = 2;
 
