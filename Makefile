@@ -1,0 +1,46 @@
+# Euanthe-ERC build and checks. Long results go to build/, which may be a link.
+
+SHELL := /bin/bash
+THREADS ?= 4
+SIGNOFF ?= signoff
+PYTHON ?= python3
+CI_OUT := build/ci
+
+.PHONY: all test ci model unit check-model bench-top bench-slice early-slice early-top
+
+all: place-top
+
+include flow/flow.mk
+
+# MODELS
+check-model:
+	$(PYTHON) -m pytest -q model
+
+model:
+	$(MAKE) -C model/murphi
+
+# UNIT BENCHES
+unit:
+	$(MAKE) -C tests/unit/dequant_lane test
+	$(PYTHON) tests/unit/datapath/run.py --lanes 8 --seeds 1
+	$(MAKE) -C tests/unit/slice test
+
+# SIGN-OFF CHECKS ON THE SOURCES
+bench-top:
+	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,goals,mutants -j $(THREADS) --out $(CI_OUT)/top
+
+bench-slice:
+	$(SIGNOFF) run signoff/erc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/slice
+
+# EARLY SIGN-OFF ON THE PLACED SLICE AND THE SYNTHESIZED TOP
+early-slice: place-global-slice
+	$(SIGNOFF) run signoff/erc_slice.toml --early $(FLOW_SLICE_BUILD)/3_place_global.odb -j $(THREADS) --out $(CI_OUT)/early_slice
+
+early-top: synth-top
+	$(SIGNOFF) run signoff/erc_top.toml --early $(FLOW_TOP_BUILD)/synth.v -j $(THREADS) --out $(CI_OUT)/early_top
+
+# LANDING CHECKS
+test: check-model unit
+
+ci:
+	$(PYTHON) tests/ci_steps.py --threads $(THREADS)

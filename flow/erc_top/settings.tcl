@@ -1,0 +1,36 @@
+# SYNTHESIS
+set clock_period_ps 1176
+set synth_vt {LVT}
+set clock_gate_min_flops 8
+set blackboxes {erc_slice}
+
+# FLOORPLAN
+# The west strip and the channels are 27 site-and-track steps of 0.432 um (11.664 um), the widest
+# that keeps under 12 um and leaves every slice on the tracks of its own pins.
+set slices 8
+set west_strip 11.664
+set channel 11.664
+set north_strip 12.0
+set south_strip 12.0
+set core_inset_x 0.432
+set core_inset_y 0.54
+set macro_halo 0.54
+set lookup_span 10.0
+set axi_span 320.0
+set pin_layer_vertical {M5 M7}
+set pin_layer_horizontal {M4 M6}
+
+# POWER GRID
+set rail_width 0.018
+set strap_layer M5
+set strap_width 0.216
+set strap_spacing 0.264
+set strap_pitch 5.4
+set upper_width 1.6
+set upper_spacing 1.6
+set upper_pitch 21.6
+
+# PLACEMENT
+set signal_layers M2-M7
+set place_density 0.55
+set tap_distance 25

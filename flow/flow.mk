@@ -1,0 +1,172 @@
+THREADS ?= 4
+YOSYS ?= yosys
+OPENROAD ?= openroad
+
+FLOW_BUILD := build/flow
+FLOW_STAMPS := $(FLOW_BUILD)/stamps
+FLOW_SLICE_BUILD := $(FLOW_BUILD)/erc_slice
+FLOW_TOP_BUILD := $(FLOW_BUILD)/erc_top
+
+# SOURCES
+FLOW_COMMON_RTL := rtl/common/erc_pkg.sv $(filter-out rtl/common/erc_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
+FLOW_SLICE_RTL ?= $(FLOW_COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+FLOW_TOP_RTL ?= $(FLOW_COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(wildcard rtl/top/*.sv))
+
+FLOW_COMMON := flow/platform.tcl
+FLOW_SYNTH_SCRIPTS := $(FLOW_COMMON) flow/synth.tcl flow/abc.script flow/cell_counts.py
+FLOW_PNR_SCRIPTS := $(FLOW_COMMON) flow/common.tcl
+
+FLOW_SLICE_SDC ?= flow/sdc/erc_slice.func.sdc
+FLOW_SLICE_SHIFT_SDC ?= flow/sdc/erc_slice.shift.sdc
+FLOW_TOP_SDC ?= flow/sdc/erc_top.func.sdc
+FLOW_TOP_SHIFT_SDC ?= flow/sdc/erc_top.shift.sdc
+
+# Stages follow the content of their checked-in inputs, not their dates, because the checkout is laid
+# out afresh while build/ is kept. A stamp holds the hash of the files and settings and is rewritten
+# only when the hash changes.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# Runs one OpenROAD stage script and keeps its log; the log's tail is shown when it fails.
+define openroad_stage
+	@mkdir -p $(2)/logs
+	@echo "$(3): $(1)"
+	@start=$$(date +%s); \
+	if DESIGN=$(notdir $(2)) OUT_DIR=$(2) SDC="$(4)" SHIFT_SDC="$(5)" EXTRA_LEFS="$(6)" EXTRA_LIBS="$(7)" STAGE_DB="$(8)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2)/logs/$(3).log 2>&1; then \
+	  echo "$(3): done in $$(( $$(date +%s) - start )) s with $(THREADS) threads" | tee $(2)/logs/$(3).time; \
+	else \
+	  tail -n 30 $(2)/logs/$(3).log; echo "$(3): FAILED, see $(2)/logs/$(3).log"; exit 1; \
+	fi
+endef
+
+define yosys_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "$(3): $(1)"
+	@start=$$(date +%s); \
+	if DESIGN=$(notdir $(2)) OUT_DIR=$(2) REPORT_DIR=$(2)/reports RTL_FILES="$(4)" \
+	  $(YOSYS) -q -c $(1) -l $(2)/logs/$(3).log > /dev/null 2>&1; then \
+	  echo "$(3): done in $$(( $$(date +%s) - start )) s" | tee $(2)/logs/$(3).time; \
+	else \
+	  tail -n 30 $(2)/logs/$(3).log; echo "$(3): FAILED, see $(2)/logs/$(3).log"; exit 1; \
+	fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SLICE
+$(FLOW_STAMPS)/synth-slice: FORCE
+	$(call content_stamp,$(FLOW_SLICE_RTL) $(FLOW_SYNTH_SCRIPTS) flow/erc_slice/settings.tcl,$(FLOW_SLICE_RTL))
+
+$(FLOW_STAMPS)/floorplan-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/erc_slice/floorplan.tcl $(FLOW_SLICE_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
+
+$(FLOW_STAMPS)/pdn-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/erc_slice/pdn.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/place-global-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/place_global.tcl flow/check_shift.tcl flow/erc_slice/paths.tcl $(FLOW_SLICE_SDC) $(FLOW_SLICE_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
+
+$(FLOW_STAMPS)/place-detail-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/place_detail.tcl flow/erc_slice/paths.tcl $(FLOW_SLICE_SDC) $(FLOW_SLICE_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
+
+$(FLOW_STAMPS)/abstract-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/abstract.tcl $(FLOW_SLICE_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
+
+$(FLOW_SLICE_BUILD)/synth.v: $(FLOW_STAMPS)/synth-slice
+	$(call yosys_stage,flow/synth.tcl,$(FLOW_SLICE_BUILD),synth,$(FLOW_SLICE_RTL))
+	@python3 flow/cell_counts.py $(FLOW_SLICE_BUILD)/reports/synth_stat.json erc_slice > $(FLOW_SLICE_BUILD)/reports/cell_counts.txt
+	@cat $(FLOW_SLICE_BUILD)/reports/cell_counts.txt
+
+$(FLOW_SLICE_BUILD)/1_floorplan.odb: $(FLOW_SLICE_BUILD)/synth.v $(FLOW_STAMPS)/floorplan-slice
+	$(call openroad_stage,flow/erc_slice/floorplan.tcl,$(FLOW_SLICE_BUILD),floorplan,$(FLOW_SLICE_SDC))
+
+$(FLOW_SLICE_BUILD)/2_pdn.odb: $(FLOW_SLICE_BUILD)/1_floorplan.odb $(FLOW_STAMPS)/pdn-slice
+	$(call openroad_stage,flow/erc_slice/pdn.tcl,$(FLOW_SLICE_BUILD),pdn,$(FLOW_SLICE_SDC))
+
+$(FLOW_SLICE_BUILD)/3_place_global.odb: $(FLOW_SLICE_BUILD)/2_pdn.odb $(FLOW_STAMPS)/place-global-slice
+	$(call openroad_stage,flow/place_global.tcl,$(FLOW_SLICE_BUILD),place_global,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC))
+	$(call openroad_stage,flow/check_shift.tcl,$(FLOW_SLICE_BUILD),check_shift_global,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,3_place_global.odb)
+
+$(FLOW_SLICE_BUILD)/4_placed.odb: $(FLOW_SLICE_BUILD)/3_place_global.odb $(FLOW_STAMPS)/place-detail-slice
+	$(call openroad_stage,flow/place_detail.tcl,$(FLOW_SLICE_BUILD),place_detail,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC))
+
+$(FLOW_SLICE_BUILD)/erc_slice.lef: $(FLOW_SLICE_BUILD)/4_placed.odb $(FLOW_STAMPS)/abstract-slice
+	$(call openroad_stage,flow/abstract.tcl,$(FLOW_SLICE_BUILD),abstract,$(FLOW_SLICE_SDC))
+
+.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-detail-slice place-slice abstract-slice
+synth-slice: $(FLOW_SLICE_BUILD)/synth.v
+floorplan-slice: $(FLOW_SLICE_BUILD)/1_floorplan.odb
+pdn-slice: $(FLOW_SLICE_BUILD)/2_pdn.odb
+place-global-slice: $(FLOW_SLICE_BUILD)/3_place_global.odb
+place-detail-slice: $(FLOW_SLICE_BUILD)/4_placed.odb
+place-slice: place-detail-slice
+abstract-slice: $(FLOW_SLICE_BUILD)/erc_slice.lef
+
+# TOP
+FLOW_SLICE_VIEWS := $(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_SLICE_BUILD)/erc_slice_slow.lib
+
+$(FLOW_STAMPS)/synth-top: FORCE
+	$(call content_stamp,$(FLOW_TOP_RTL) $(FLOW_SYNTH_SCRIPTS) flow/erc_top/settings.tcl,$(FLOW_TOP_RTL))
+
+$(FLOW_STAMPS)/floorplan-top: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/floorplan.tcl $(FLOW_TOP_SDC),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
+
+$(FLOW_STAMPS)/pdn-top: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/pdn.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/place-global-top: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/place_global.tcl flow/check_shift.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
+
+$(FLOW_STAMPS)/place-detail-top: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/place_detail.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
+
+$(FLOW_TOP_BUILD)/synth.v: $(FLOW_STAMPS)/synth-top
+	$(call yosys_stage,flow/synth.tcl,$(FLOW_TOP_BUILD),synth,$(FLOW_TOP_RTL))
+	@python3 flow/cell_counts.py $(FLOW_TOP_BUILD)/reports/synth_stat.json erc_top > $(FLOW_TOP_BUILD)/reports/cell_counts.txt
+	@cat $(FLOW_TOP_BUILD)/reports/cell_counts.txt
+
+$(FLOW_TOP_BUILD)/1_floorplan.odb: $(FLOW_TOP_BUILD)/synth.v $(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_STAMPS)/floorplan-top
+	$(call openroad_stage,flow/erc_top/floorplan.tcl,$(FLOW_TOP_BUILD),floorplan,$(FLOW_TOP_SDC),,$(FLOW_SLICE_BUILD)/erc_slice.lef,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
+
+$(FLOW_TOP_BUILD)/2_pdn.odb: $(FLOW_TOP_BUILD)/1_floorplan.odb $(FLOW_STAMPS)/pdn-top
+	$(call openroad_stage,flow/erc_top/pdn.tcl,$(FLOW_TOP_BUILD),pdn,$(FLOW_TOP_SDC),,,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
+
+$(FLOW_TOP_BUILD)/3_place_global.odb: $(FLOW_TOP_BUILD)/2_pdn.odb $(FLOW_STAMPS)/place-global-top
+	$(call openroad_stage,flow/place_global.tcl,$(FLOW_TOP_BUILD),place_global,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
+	$(call openroad_stage,flow/check_shift.tcl,$(FLOW_TOP_BUILD),check_shift_global,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib,3_place_global.odb)
+
+$(FLOW_TOP_BUILD)/4_placed.odb: $(FLOW_TOP_BUILD)/3_place_global.odb $(FLOW_STAMPS)/place-detail-top
+	$(call openroad_stage,flow/place_detail.tcl,$(FLOW_TOP_BUILD),place_detail,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
+
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top
+synth-top: $(FLOW_TOP_BUILD)/synth.v
+floorplan-top: $(FLOW_TOP_BUILD)/1_floorplan.odb
+pdn-top: $(FLOW_TOP_BUILD)/2_pdn.odb
+place-global-top: $(FLOW_TOP_BUILD)/3_place_global.odb
+place-detail-top: $(FLOW_TOP_BUILD)/4_placed.odb
+place-top: place-detail-top
+
+# CHECKS
+# Scan chains come after placement, so until then the plan check lists them as pending.
+PLAN_PENDING ?= scan
+
+.PHONY: check-plan-slice check-plan-top flow-faults-slice
+check-plan-slice: $(FLOW_SLICE_BUILD)/4_placed.odb
+	@DESIGN=erc_slice OUT_DIR=$(FLOW_SLICE_BUILD) PLAN_PENDING="$(PLAN_PENDING)" EXTRA_LEFS= EXTRA_LIBS= \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_plan.tcl
+
+check-plan-top: $(FLOW_TOP_BUILD)/4_placed.odb
+	@DESIGN=erc_top OUT_DIR=$(FLOW_TOP_BUILD) PLAN_PENDING="$(PLAN_PENDING)" EXTRA_LEFS= EXTRA_LIBS=$(FLOW_SLICE_BUILD)/erc_slice_slow.lib \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_plan.tcl
+
+flow-faults-slice: $(FLOW_SLICE_BUILD)/4_placed.odb
+	@THREADS=$(THREADS) OPENROAD=$(OPENROAD) bash flow/faults.sh
+
+# The landing checks run the slice through global placement.
+.PHONY: flow-ci
+flow-ci: place-global-slice

@@ -1,0 +1,34 @@
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/$design/settings.tcl
+
+open_stage $out_dir/3_place_global.odb
+check_macros
+
+read_constraints $::env(SDC)
+set_parasitic_estimates
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# LEGALIZATION
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing legal
+
+# SETUP REPAIR
+# Clocks are still ideal here, so only setup is repaired. Hold is repaired after the clock tree.
+repair_timing -setup -setup_margin 0
+repair_electrical 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+check_supplies 0
+check_constraints func
+report_stage_timing placed
+if {[file exists $flow_dir/$design/paths.tcl]} {
+  source $flow_dir/$design/paths.tcl
+  report_key_paths placed
+}
+report_cell_counts placed
+check_vt_mix
+save_stage 4_placed.odb

@@ -1,0 +1,67 @@
+# CLOCKS
+# Both clocks come from one source with aligned edges, so paths between them are timed as synchronous.
+create_clock -name clk -period 1176 [get_ports clk]
+create_clock -name ctrl_clk -period 2352 [get_ports ctrl_clk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST CONTROLS
+# Functional mode: flops capture their functional inputs and every clock gate follows its enable.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode: the reset synchronizers drive the resets.
+set_case_analysis 0 [get_ports test_mode]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# DRIVERS AND LOADS
+# Timing views are written without a driver on the clocks, which would count into every arc.
+if {![info exists ::timing_model_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ctrl_clk}]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 10 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set control_outside [at_mean_arrival ctrl_clk]
+
+# Lookup ports
+set_input_delay {*}$outside -max 470 [get_ports -filter "direction == input" lk*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" lk*]
+set_output_delay {*}$outside -max 470 [get_ports -filter "direction == output" lk*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" lk*]
+
+# Response channels
+set_input_delay {*}$outside -max 530 [get_ports -filter "direction == input" rsp*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" rsp*]
+set_output_delay {*}$outside -max 530 [get_ports -filter "direction == output" rsp*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" rsp*]
+
+# AXI4 read manager
+set_input_delay {*}$outside -max 640 [get_ports -filter "direction == input" m_axi_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" m_axi_*]
+set_output_delay {*}$outside -max 640 [get_ports -filter "direction == output" m_axi_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" m_axi_*]
+
+# AXI4-Lite subordinate, on the control clock
+set_input_delay {*}$control_outside -max 940 [get_ports -filter "direction == input" s_axil_*]
+set_input_delay {*}$control_outside -min 0 [get_ports -filter "direction == input" s_axil_*]
+set_output_delay {*}$control_outside -max 940 [get_ports -filter "direction == output" s_axil_*]
+set_output_delay {*}$control_outside -min 0 [get_ports -filter "direction == output" s_axil_*]
+
+# Scan ports, half the period
+set_input_delay {*}$outside -max 588 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 588 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# RESETS
+# Both resets are asynchronous and feed synchronizer first stages, in the top and in every slice.
+# They start at their clock's edge so the bound below applies to their wires, and they have no hold check.
+set_input_delay {*}$outside 0 [get_ports rst_n]
+set_input_delay {*}$control_outside 0 [get_ports ctrl_rst_n]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -1,0 +1,35 @@
+include = "signoff/erc_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "ctrl_clk"]]
+
+[files]
+synth = "build/flow/erc_top/synth.v"
+odb = "build/flow/erc_top/4_placed.odb"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/erc_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/erc_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "erc_slice"
+lef = "build/flow/erc_slice/erc_slice.lef"
+lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", fast = "build/flow/erc_slice/erc_slice_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["func"]
+reason = "raw reset pins, sampled on both edges by each domain's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"

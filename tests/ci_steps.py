@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+"""Runs the landing checks in order and prints one closing count."""
+import argparse
+import subprocess
+import sys
+import time
+
+STEPS = [
+    ("reference model", ["check-model"]),
+    ("unit benches", ["unit"]),
+    ("top bench, goals and mutants", ["bench-top"]),
+    ("slice bench", ["bench-slice"]),
+    ("slice flow to global placement", ["flow-ci"]),
+    ("slice flow faults", ["flow-faults-slice"]),
+    ("slice floorplan and scan targets", ["check-plan-slice-global"]),
+    ("early sign-off, slice", ["early-slice"]),
+    ("early sign-off, top", ["early-top"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--threads", default="4")
+    parser.add_argument("--only", nargs="*", default=None)
+    args = parser.parse_args()
+
+    passed = 0
+    failed = []
+    for name, targets in STEPS:
+        if args.only and not any(t in args.only for t in targets):
+            continue
+        start = time.time()
+        print(f"== {name}: make {' '.join(targets)}", flush=True)
+        result = subprocess.run(["make", f"THREADS={args.threads}", *targets])
+        seconds = int(time.time() - start)
+        if result.returncode == 0:
+            passed += 1
+            print(f"== {name}: passed in {seconds} s", flush=True)
+        else:
+            failed.append(name)
+            print(f"== {name}: FAILED (exit {result.returncode}) in {seconds} s", flush=True)
+
+    for name in failed:
+        print(f"failed step: {name}")
+    print(f"{passed} passed, {len(failed)} failed")
+    return 1 if failed or passed == 0 else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
