@@ -114,6 +114,15 @@ module erc_slice_lookup
   assign park = miss & ~can_merge & (set_busy | ~free_available);
   assign row_write = s1_valid & (s1_error | hit);
 
+  // REPLAY CHECK
+  // A waiter replay that misses would be answered as a new lookup, which the miss-merge rules
+  // never allow to happen.
+  always_ff @(posedge clk) begin
+    if (rst_n && s1_valid && s1_replay && !s1_error) begin
+      assert (hit) else $error("waiter replay missed in set %0h", s1_hash[SET_W-1:0]);
+    end
+  end
+
   // S2 REGISTER
   always_ff @(posedge clk) begin
     if (!rst_n) begin
