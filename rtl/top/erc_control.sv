@@ -138,36 +138,29 @@ module erc_control
     end
   end
 
-  // Each half of a base is its own clock-gated group, loaded only by its own write.
+  // Each half of a base is loaded only by its own write. Bases reset to zero like every other
+  // register, so a read after reset is never unknown.
   for (genvar t = 0; t < 16; t++) begin : g_base
-    logic                 base_lo_clk;
-    logic                 base_hi_clk;
     logic                 base_write;
     logic [BASE_LO_W-1:0] base_lo;
     logic [BASE_HI_W-1:0] base_hi;
 
     assign base_write = desc_write & (desc_table == 4'(t)) & !desc_enable[t];
 
-    erc_clock_gate u_base_lo_gate (
-      .clk       (clk),
-      .enable    (base_write & (desc_field == 2'd1)),
-      .scan_en   (scan_en),
-      .gated_clk (base_lo_clk)
-    );
-
-    erc_clock_gate u_base_hi_gate (
-      .clk       (clk),
-      .enable    (base_write & (desc_field == 2'd2)),
-      .scan_en   (scan_en),
-      .gated_clk (base_hi_clk)
-    );
-
-    always_ff @(posedge base_lo_clk) begin
-      base_lo <= bus_write_data[31:5];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        base_lo <= '0;
+      end else if (base_write & (desc_field == 2'd1)) begin
+        base_lo <= bus_write_data[31:5];
+      end
     end
 
-    always_ff @(posedge base_hi_clk) begin
-      base_hi <= bus_write_data[BASE_HI_W-1:0];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        base_hi <= '0;
+      end else if (base_write & (desc_field == 2'd2)) begin
+        base_hi <= bus_write_data[BASE_HI_W-1:0];
+      end
     end
 
     assign desc_base[t*ROW_ADDR_W +: ROW_ADDR_W] = {base_hi, base_lo};
