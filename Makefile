@@ -22,7 +22,7 @@ model:
 # UNIT BENCHES
 unit:
 	$(MAKE) -C tests/unit/dequant_lane test
-	$(PYTHON) tests/unit/datapath/run.py --lanes 8 --seeds 1
+	$(PYTHON) tests/unit/datapath/run.py --lanes 6 --seeds 1
 	$(MAKE) -C tests/unit/slice test
 
 # SIGN-OFF CHECKS ON THE SOURCES

@@ -14,9 +14,15 @@ SLICE := $(filter-out %/erc_dequant_lane.sv,$(wildcard $(ROOT)/rtl/slice/*.sv))
 REAL_LANE := $(ROOT)/rtl/slice/erc_dequant_lane.sv
 STUB_LANE := stub/erc_dequant_lane.sv
 
+# The bench's lane count follows the package.
+LANES := $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' $(ROOT)/rtl/common/erc_pkg.sv)
+ifeq ($(LANES),)
+$(error LANES not found in rtl/common/erc_pkg.sv)
+endif
+
 VERILATOR_FLAGS := --cc --exe --build -j $(JOBS) --top-module erc_slice --public-flat-rw \
                    -Wno-fatal -Wno-lint -Wno-style -O2 --x-assign unique --x-initial unique \
-                   -CFLAGS -O1
+                   -CFLAGS -O1 -CFLAGS -DBENCH_LANES=$(LANES)
 
 .PHONY: all test test_stub test_real test_install test_xcheck lint synth clean
 

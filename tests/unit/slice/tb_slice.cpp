@@ -16,9 +16,11 @@
 #include <string>
 #include <vector>
 
-#ifndef LANES
-#define LANES 8
+#ifndef BENCH_LANES
+#error "BENCH_LANES must be given by the Makefile"
 #endif
+
+static const int LANES = BENCH_LANES;
 
 static const int REQ_CREDITS = 4;
 static const int MISS_QUEUE_DEPTH = 2;
@@ -771,7 +773,8 @@ static void test_replay_stall(Bench& b) {
 
 static void test_park(Bench& b) {
   // A hot row with more lookups than waiter slots while hits on other rows keep flowing.
-  b.memory_latency_min = b.memory_latency_max = 200;
+  // The fill takes longer than streaming the twenty hits at any lane count from 6 to 10.
+  b.memory_latency_min = b.memory_latency_max = 400;
   Row hot = make_row(make_hash(40, 11), true, 3);
   Row other = make_row(make_hash(41, 12), false, 1);
   b.lookup(other, 1);
