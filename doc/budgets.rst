@@ -76,7 +76,7 @@ Budgets
    * - rst_n (in)
      - top reset port
      - asynchronous, bounded instead
-     - 300 ps
+     - 150 ps
      - pin to first synchronizer stage
 
 The strip budgets are rounded up from the sums above, which leaves the top about 30 ps for a
@@ -91,9 +91,13 @@ uncertainty, so this is pessimistic for the slice and safe for the top.
 Reset
 -----
 
-rst_n reaches only the first stage of the slice's reset synchronizer. It is asynchronous, so it
-gets a maximum delay of 300 ps from the pin with the clock latency ignored, and no hold check. The
-top bounds its own share, from its rst_n port to every slice pin, at 900 ps.
+rst_n is asynchronous, so it has no budget and no hold check. Instead the raw reset must reach the
+first stage of every reset synchronizer within one clock period, which keeps the slices and the top
+leaving reset within a cycle of each other beyond the synchronizers' own uncertainty. We split the
+period between the levels: the top bounds its wire from the rst_n port to every slice pin at
+1000 ps, with the clock latency ignored, and the slice bounds its own wire from the pin to the
+synchronizer at 150 ps. The slice's wire is a port buffer and a short route (33 ps in the placed
+slice), and the top's crosses the whole die, so the top gets nearly all of the period.
 
 Shift mode
 ----------

@@ -4,8 +4,11 @@ Design review
 
 The architecture was reviewed before any design work by reviewers who had not written it. They worked
 concrete cases through it and recomputed its budgets, and each finding below is a case that failed. The
-specification holds the fixes. The last column names the bench run or flow run that shows each case. None
-of these runs has been made yet, and runs/ records each one when it is.
+specification holds the fixes. The last column names the run that shows each case. A bare run name
+such as ``hot_row`` is a run of the top-level testbench. Its twelve runs (``workload``, ``latency``,
+``formats``, ``hot_row``, ``held_channel``, ``reset_axi``, ``reset_phases``, ``reset_transfers``,
+``flush``, ``errors``, and ``random`` with seeds 1 and 2) all pass on the current RTL at six lanes. The
+flow runs named in the table have not been made yet unless a figure is given.
 
 Findings on the architecture
 ============================
@@ -25,15 +28,16 @@ Findings on the architecture
      - high
      - The AXI4 manager reads such a row as two bursts under the slice's ID, and the slice counts beats
        per row instead of using RLAST.
-     - ``dr1_4kb``: rows on both sides of 4 KB boundaries for each row length. The bench's subordinate fails
-       any burst that crosses 4 KB.
+     - ``formats`` reads rows on both sides of 4 KB boundaries in all eight row formats. The
+       testbench's memory model fails any burst that crosses 4 KB.
    * - DR-2
      - Four lookups wait on hot row K in slice 5 and a fifth can neither merge nor allocate. Replayed from
        S0 ahead of the ports, it returns no credit, so both ports stop for all slices until K returns.
      - high
      - Such a lookup is parked and released only by an install or a freed entry, so the ports keep S0.
-     - ``dr2_hot_row``: more lookups on one row in flight than its waiter list holds, mixed with hits in
-       the same and other slices.
+     - ``hot_row`` sends six lookups of one row held out for 400 cycles, among hits in the same and
+       other slices, and fails if the hits wait for the fill. It then sends twelve lookups of one row,
+       more than the waiter list and the parking queue hold.
    * - DR-3
      - ``rsp3_ready`` is held low, slice 3's row buffers stay full of rows waiting for the channel, and its
        next R beat blocks the shared R skid. All fills stop, and the block deadlocks if channel 3's
@@ -41,50 +45,59 @@ Findings on the architecture
      - high
      - The fill buffer slots are freed when the install's write is issued, and waiters re-enter S0 as
        lookups. Taking fills does not wait on a response channel.
-     - ``dr3_held_channel``: one channel held low for a long time while the others take hits and misses.
+     - ``held_channel`` holds channel 3 low with misses and hits for slice 3 inside while the other
+       channels take traffic, and fails unless slice 3's fills are taken. It then releases sixteen
+       three-beat rows for two slices at once, and ``RREADY`` must fall.
    * - DR-4
      - ``rst_n`` alone while slice 2 has two bursts outstanding. After release the fabric delivers the old
        beats, which slice 2 installs as the rows of its new misses.
      - high
      - ``rst_n`` is the AXI4 interface's ARESETn, and the fabric's port must reset with it.
-     - ``dr4_reset_outstanding``: the bench's subordinate resets with ``rst_n``, and no beat from before
-       the reset may arrive.
+     - ``reset_axi`` asserts ``rst_n`` alone with reads outstanding and an AR waiting. The memory
+       model resets with ``rst_n``, and every burst and answer after the reset is checked.
    * - DR-5
      - ``rst_n`` falls inside a cycle while ``lk0_ready`` is high. The lookup transfers at the edge where
        the input register takes its reset, and it is never answered.
      - high
-     - Every handshake output is gated with its domain's synchronized reset. The AXI4-Lite port takes
-       nothing while either domain is in reset. The descriptors live in the ``clk`` domain.
-     - ``dr5_reset_phases``: each reset alone and both, at several phases, with all input valids high.
+     - Every handshake output is gated with its domain's synchronized reset. The AXI4-Lite readies also
+       close at the first ``ctrl_clk`` edge after the ``clk`` domain enters reset, and a transfer taken
+       at that edge is answered without touching a register. The descriptors live in the ``clk``
+       domain.
+     - ``reset_phases``: each reset alone and both, at eight phases, with every input valid high. A
+       handshake at an edge where the logic behind it is in reset fails the run. ``reset_transfers``
+       resets in each cycle of a register transfer between the clocks.
    * - DR-6
      - Key K allocates an entry under table 3's old descriptor, the table is rewritten and flushed, and a
        later lookup merges into the entry and gets the old row, which is then installed.
      - medium
      - Descriptors change only while their table is disabled, a disabled table allocates nothing, and a
        flush drains all accepted lookups before it sweeps (DR-13).
-     - ``dr6_flush``: disable, flush and re-enable with a new base and format while misses are out.
+     - ``flush`` disables table 3, moves it to a new base and format and flushes while its misses are
+       out, and fails on any error beat or wrong row.
    * - DR-7
      - At 10 lanes a 64-element row takes seven beats, the last with four elements, and nothing marks the
        empty lanes. The block delivers 73 elements per cycle, not 80.
      - medium
      - Each channel carries ``keep``. Throughput is stated as channel beat occupancy, with ceil(64 /
        ``LANES``) beats per row.
-     - ``dr7_keep`` checks ``keep`` on every beat, and ``workload`` measures occupancy. At 8 lanes all
-       rows fill their last beat, so a partial beat appears only if the lane count changes.
+     - Every run checks ``keep`` on every beat. At six lanes the 16-, 32-, 64- and 128-element rows end
+       in a partial beat, and ``formats`` reads all of them. ``workload`` measures occupancy with
+       64-element rows of 11 beats.
    * - DR-8
      - Four waiters served from a row buffer need row queue writes right after the install, while hits
        issued just after it reach S2 in the same cycles. One of them loses its row.
      - medium
      - Waiters re-enter S0, so all row queue writes come from S2.
-     - ``dr8_install_waiters``: a miss with four waiters installs while hits stream in the same slice.
+     - ``hot_row`` installs a row with four waiters while 80 hits stream into the same slice.
    * - DR-9
      - 6,300 to 7,800 flops, reset gating and hold buffers on 828 SRAM inputs need 3,900 to 4,600
        um\ :sup:`2`, not 3,400. A 120 x 190 um slice would start at 54 to 57%.
      - medium
      - The planning figure became 4,300 um\ :sup:`2` (slice 124.5 x 197 um, die 1,104 x 221 um). Only
        control state has a reset, and the SRAM clocks arrive early so their inputs need no hold buffers.
-     - First synthesis sets the outline at 52%. The slice trial placement and the floorplan check hold
-       it, and the hold buffers at the SRAM inputs are counted after the clock tree.
+     - First synthesis: 38,683 cells per slice at six lanes. The slice floorplan derives the outline
+       from the synthesized area at 52%. Placement and the hold buffer count after the clock tree have
+       not been reported yet.
    * - DR-10
      - The top tree balanced to the slices' clock pins, so slice registers clock 85 to 150 ps (fast
        corner) after the strip registers that feed them. About 4,000 crossing bits need 7 to 12 hold
@@ -112,7 +125,8 @@ Findings on the architecture
 Findings on later changes
 =========================
 
-The design work changed the architecture, and the changes were reviewed the same way.
+The design work changed the architecture, and the changes were reviewed the same way. DR-17 was found
+by the Murphi models of the miss-merge path (Model checking of the miss-merge path).
 
 .. list-table::
    :header-rows: 1
@@ -129,8 +143,9 @@ The design work changed the architecture, and the changes were reviewed the same
      - high
      - The flush closes the ports and waits until all accepted lookups are through the routers, the
        distribution, the input queues, the parking queue and the miss-merge table before it sweeps.
-     - ``dr6_flush``, with lookups in the distribution, the input queues and the parking queue when the
-       flush is written.
+     - ``flush`` writes a flush under random traffic, checks that no lookup is taken while
+       ``flush_busy`` is set, and fetches every row cached before the flush exactly once after it.
+       ``random`` flushes under traffic too.
    * - DR-14
      - Keys A and B of one set miss together, and B's install evicts A while A's waiters are still
        replaying. A's remaining waiters miss and read A again, and a hot pair of keys can keep doing this
@@ -138,7 +153,8 @@ The design work changed the architecture, and the changes were reviewed the same
      - medium
      - One busy entry per set. A lookup for another key of the set parks until the entry is free, so waiters
        always hit.
-     - ``dr8_install_waiters``, with a second key of the set missing while the first row is in flight.
+     - ``hot_row`` sends many keys of mixed row lengths to one set, and then five keys of four-word rows
+       to another, so that every install evicts.
    * - DR-15
      - The synchronizer's asynchronous assertion reached synchronous resets and handshake gates at any
        point in the cycle. Some control flops took the reset at an edge and others did not, and a
@@ -146,14 +162,26 @@ The design work changed the architecture, and the changes were reviewed the same
      - high
      - The synchronizer samples assertion too, and no flop has an asynchronous clear. The handshake gates
        take flop outputs only, so they change at clock edges.
-     - ``dr5_reset_phases``, and the four-state simulation in which no control output is unknown after
-       reset.
+     - ``reset_phases``, and the slice control's four-state simulation, in which no control output is
+       unknown after reset. The top's four-state simulation is not written yet.
    * - DR-16
      - v = 2, scale ``0x7F00`` (2\ :sup:`127`) and bias ``0xFF00``. A product held in FP32 overflows to
        infinity, but the exact result is 2\ :sup:`127`.
      - medium
      - The product keeps an extended exponent, and overflow is decided after the final rounding.
      - The dequantize lane's unit bench and the reference model, which must give ``0x7F000000``.
+       ``formats`` reads a row with this scale and bias through the whole block.
+   * - DR-17
+     - The issue condition asked parking room of every lookup. Key B's fill is held, one B lookup
+       allocates, three merge and four park on the full waiter list. When the fill returns and B is
+       installed, B's waiters need a parking slot to replay, the parked lookups need one to leave, and
+       B's entry is freed only after its waiters, so nothing is issued again. Both Murphi models
+       reach this state.
+     - high
+     - Only port lookups need parking room. A released parked lookup reuses the slot it leaves, and a
+       waiter replay always hits, so neither waits for room.
+     - ``make model``, where the variants with the old condition (pipeline 2, messages 2) must fail.
+       ``hot_row`` sends more lookups of one held row than the waiter list and the parking queue hold.
 
 Changes to the architecture
 ===========================
@@ -168,3 +196,7 @@ Changes to the architecture
   miss queue at the top, so the south strip does not have to hold or drop a request.
 - **Waiters.** Because of DR-14 a waiter always hits, and the architecture's rule for a waiter whose row
   was evicted is gone.
+- **Lanes.** The slice has six lanes, not the eight planned, after the first synthesis. A 64-element row
+  takes 11 beats, and rows of 16, 32, 64 and 128 elements end in a partial beat.
+- **Error rows.** A row with an error response is dropped without an SRAM access, outside the install
+  sequence, and its waiters replay as error lookups.

@@ -60,7 +60,12 @@ Resets
 - The block's handshake outputs fall at the second rising edge of their clock after the reset pin falls.
   ``m_axi_arvalid`` can therefore stay high for up to two ``clk`` edges after ARESETn falls, while the
   fabric's port is already in reset. The fabric must ignore it then. The AXI4-Lite outputs behave the
-  same way on ``ctrl_clk``.
+  same way on ``ctrl_clk`` after ``ctrl_rst_n`` falls.
+- ``rst_n`` alone does not reset the AXI4-Lite port. A response that the port owes is still given, and
+  one write and one read can still be taken at the first ``ctrl_clk`` edge after the ``clk`` domain
+  enters reset (the write is dropped, the read returns reset values). The interface specification gives
+  the exact outcome. Software should not write registers around such a reset, and should program the
+  tables again after it.
 
 
 Programming
@@ -71,7 +76,7 @@ After reset:
 #. Wait until ``STATUS.initializing`` reads 0.
 #. For each table in use, write ``DESC_BASE_LO`` and ``DESC_BASE_HI``, then ``DESC_CTRL`` with the
    format and ``enable`` = 1. The table is still disabled at that point, so the format and the enable
-   take effect in the same write.
+   take effect in the same write. The bases reset to 0 with ``rst_n``.
 #. Write ``CTRL`` = 1 to open the lookup ports.
 
 To change a table:

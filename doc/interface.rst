@@ -11,8 +11,9 @@ specification, and this document refers to them.
 Ports of erc_top
 ================
 
-Widths are given at ``LANES`` = 8. ``rsps_*`` stands for the eight channels ``rsp0_*`` to ``rsp7_*``,
-and channel s is driven by slice s.
+Widths are given at ``LANES`` = 6, the value in ``erc_pkg``. The design supports 6 to 10 lanes, and
+``rsps_data`` and ``rsps_keep`` scale with it. ``rsps_*`` stands for the eight channels ``rsp0_*`` to
+``rsp7_*``, and channel s is driven by slice s.
 
 Clocks, resets and test
 -----------------------
@@ -127,12 +128,12 @@ Response channels
      - The consumer takes the beat at this edge.
    * - ``rsps_data``
      - out
-     - 256
+     - 192
      - ``clk``
      - ``LANES`` FP32 elements, lane i in bits ``[32i+31:32i]``.
    * - ``rsps_keep``
      - out
-     - 8
+     - 6
      - ``clk``
      - Bit i set when lane i holds an element of the row.
    * - ``rsps_tag``
@@ -343,8 +344,8 @@ Every valid and ready pair works as in AXI.
 - Valid never waits for ready. Ready may wait for valid.
 - Either side may hold ready low for any number of cycles.
 
-The block's readies and valids are register outputs gated with their domain's reset, so none of them
-depends combinationally on an input.
+The block's readies and valids are register outputs gated with reset flops, so none of them depends
+combinationally on an input. Which resets gate the AXI4-Lite outputs is given under Resets below.
 
 
 Lookups and responses
@@ -354,14 +355,16 @@ Lookup ports
 ------------
 
 ``lkp_ready`` is low while ``CTRL.enable`` is 0, while a flush runs (``STATUS.flush_busy``), while the
-``clk`` domain is in reset, and while the port's input stage is full. The input stage fills when the
-router holds a lookup for a slice that has no free entry in its input queue. Lookups of one port are
-routed in the order they are taken, so one such lookup holds back all later lookups of that port, for
-every slice.
+``clk`` domain is in reset, and while the port's input stage is full. It follows ``CTRL.enable`` and
+``STATUS.flush_busy`` one ``clk`` cycle late. The input stage fills when the router holds a lookup for a
+slice that has no free entry in its input queue. Lookups of one port are routed in the order they are
+taken, so one such lookup holds back all later lookups of that port, for every slice.
 
-A lookup whose table is disabled in its router cycle (the cycle after the port takes it) is answered
-with one error beat. Tags need not be unique. The answer carries only the tag and the port, so a
-requester that must tell its answers apart keeps its tags unique among its outstanding lookups.
+A lookup uses the descriptor in force in its router cycle, the cycle in which the router takes it from
+the input stage. That is the cycle after the port takes it, unless earlier lookups of the port wait for
+request credits. A lookup whose table is disabled in its router cycle is answered with one error beat.
+Tags need not be unique. The answer carries only the tag and the port, so a requester that must tell
+its answers apart keeps its tags unique among its outstanding lookups.
 
 Every lookup that a port takes gets exactly one answer on the response channel of its slice (hash bits
 2:0), unless ``rst_n`` asserts first. The answer is either a whole row or one error beat.
@@ -397,8 +400,48 @@ first. Element ``j*LANES + i`` is in lane i of beat j.
      - 1
      - not defined
 
-``tag`` and ``port`` are valid on every beat. At eight lanes all row lengths fill their last beat, so
-``keep`` is all ones on all beats except error beats.
+``tag`` and ``port`` are valid on every beat. At six lanes four of the eight row formats end in a
+partial beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 22 24
+
+   * - Elements E
+     - Formats
+     - Beats
+     - Elements in the last beat
+     - ``keep`` of the last beat
+   * - 16
+     - 8-bit L=0
+     - 3
+     - 4
+     - ``001111``
+   * - 32
+     - 8-bit L=1, 4-bit L=0
+     - 6
+     - 2
+     - ``000011``
+   * - 48
+     - 8-bit L=2
+     - 8
+     - 6
+     - ``111111``
+   * - 64
+     - 8-bit L=3, 4-bit L=1
+     - 11
+     - 4
+     - ``001111``
+   * - 96
+     - 4-bit L=2
+     - 16
+     - 6
+     - ``111111``
+   * - 128
+     - 4-bit L=3
+     - 22
+     - 2
+     - ``000011``
 
 - Rows never interleave on a channel. Once a row's first beat is out, the channel sends only that row's
   beats until its last.
@@ -414,7 +457,8 @@ AXI4 read manager
 A miss reads one row. The address is the row address (Formats, Rows in memory), ``ARID`` is the slice
 number, ``ARSIZE`` is 5 and ``ARBURST`` is INCR. A row of B beats (the stride, one to three) is read as
 one burst with ``ARLEN`` = B-1, unless it crosses a 4 KB boundary. Such a row is read as two bursts under
-the same ID, the first ending at the boundary and the second starting there, and issued in that order.
+the same ID, the first ending at the boundary and the second starting there. The second is the next AR
+after the first, with no other burst between them.
 
 For example, a table of 64-byte rows (stride 96 bytes) with its base at ``0x1000`` has row 42 at
 ``0x1FC0``. It is read as ``ARADDR`` = ``0x1FC0``, ``ARLEN`` = 1 and then ``ARADDR`` = ``0x2000``,
@@ -433,22 +477,26 @@ For example, a table of 64-byte rows (stride 96 bytes) with its base at ``0x1000
   error. Nothing is installed, and each lookup waiting for the row gets one error beat. A later lookup
   of the key misses and reads the row again.
 - ``m_axi_rready`` is low while the R skid is full. The skid fills when its oldest beat is for a slice
-  whose fill buffer is full, and then beats of all IDs wait. The fill buffer frees its slots at each
-  install, which does not depend on any response channel.
+  whose fill buffer is full, and then beats of all IDs wait. The fill buffer frees a row's slots when
+  the row's install write is issued, or when a row with an error response is dropped. Neither depends
+  on any response channel.
 
 
 AXI4-Lite subordinate
 =====================
 
 - Addresses are 12-bit byte addresses of 32-bit registers.
-- ``AW`` and ``W`` may come in either order or together. The write takes place once both are taken, and
-  ``B`` follows.
+- The subordinate holds one write and one read at a time. Once a write's address is taken, ``AWREADY``
+  stays low until the write's ``B`` handshake, and ``WREADY`` does the same once its data is taken.
+  ``ARREADY`` stays low from a read's ``AR`` handshake until its ``R`` handshake. Reads and writes do not
+  wait for each other.
+- ``AW`` and ``W`` may come in either order or together. Two ``ctrl_clk`` cycles after the later of the
+  two handshakes, the register changes and ``BVALID`` rises, at the same edge.
+- ``RVALID`` rises one ``ctrl_clk`` cycle after the ``AR`` handshake. ``RDATA`` is the register as it
+  stands just after the ``AR`` handshake edge.
 - ``BRESP`` and ``RRESP`` are always OKAY.
-- A write with ``WSTRB`` other than ``0xF`` is ignored.
+- A write with ``WSTRB`` other than ``0xF`` is ignored, and it is still answered.
 - Reads of unmapped addresses return 0, and writes to them or to read-only registers are ignored.
-- Register writes take effect in the order the subordinate takes them.
-- A read of a ``clk`` register samples it once, at some cycle between the read's address handshake and
-  ``RVALID``.
 
 
 Register map
@@ -496,7 +544,8 @@ Register map
      - Slice s's miss counter.
 
 Every other address, ``0x10C + 16t`` included, is unmapped. Bits not listed below read 0 and are
-ignored on writes. All registers reset with ``rst_n``, none with ``ctrl_rst_n``.
+ignored on writes. The registers reset with ``rst_n`` and none with ``ctrl_rst_n``. The descriptor bases
+have no reset at all.
 
 CTRL
 ----
@@ -542,20 +591,25 @@ STATUS
      - ``idle``
      - RO
      - 0
-     - No accepted lookup is in the routers, the distribution or a slice's input queues, S0 to S2,
-       parking queue, miss-merge table or fill buffer, and no slice is sweeping. This is the condition
-       that a flush waits for.
+     - The lookup input stages and routers are empty, every request credit is back, and every slice
+       is idle: its input queues, S0 to S2, parking queue, miss-merge table and fill buffer are empty,
+       and no install or sweep runs. A miss-merge table empties only after its rows have returned, so
+       no AXI4 read is outstanding either. Rows in the row queues, lanes and response registers do not
+       count. The bit is taken through registers and shows the slices' state of three cycles earlier.
+       A flush waits for the same condition.
    * - 1
      - ``initializing``
      - RO
      - 1
-     - The slices are sweeping their tags after reset. It reads 1 from the end of the ``clk`` reset until
-       all slices have finished.
+     - The slices are sweeping their tags after a ``clk`` reset. It reads 1 from the reset until every
+       slice has finished its sweep, and at least 16 cycles after the reset ends. A flush's sweep shows
+       only in ``flush_busy``.
    * - 2
      - ``flush_busy``
      - RO
      - 0
-     - A flush runs.
+     - A flush runs. Set by a write of ``CTRL.flush`` = 1 and cleared when the flush ends (see
+       Flush below).
 
 CONFIG
 ------
@@ -572,7 +626,7 @@ CONFIG
    * - 7:0
      - ``lanes``
      - RO
-     - 8
+     - 6
      - ``LANES``, elements per beat.
    * - 11:8
      - ``slices``
@@ -585,7 +639,7 @@ CONFIG
      - 2
      - Lookup ports.
 
-``CONFIG`` reads ``0x00002808`` at eight lanes.
+``CONFIG`` reads ``0x00002806`` at six lanes.
 
 Table descriptors
 -----------------
@@ -610,28 +664,26 @@ Table descriptors
      - 1
      - ``wide``
      - RW
-     - none
+     - 0
      - 1 for 8-bit values, 0 for 4-bit.
    * - ``DESC_CTRL(t)``
      - 3:2
      - ``length``
      - RW
-     - none
+     - 0
      - Length code L, value bytes 16(L+1).
    * - ``DESC_BASE_LO(t)``
      - 31:5
      - ``base``
      - RW
-     - none
+     - 0
      - Base address bits 31:5. Bits 4:0 read 0.
    * - ``DESC_BASE_HI(t)``
      - 15:0
      - ``base``
      - RW
-     - none
+     - 0
      - Base address bits 47:32.
-
-Fields with no reset hold no defined value until they are written.
 
 - While the table is enabled, a write to ``DESC_BASE_LO`` or ``DESC_BASE_HI`` is ignored, and a write to
   ``DESC_CTRL`` changes only ``enable``.
@@ -765,7 +817,7 @@ static test inputs. Request and fill fields are meaningful only with their valid
    * - ``sweeping``
      - out
      - 1
-     - Registered. A tag sweep runs, after reset or a flush.
+     - Registered. A tag sweep runs, after reset or a flush. It is 1 while the slice is in reset.
    * - ``stat_hit``, ``stat_miss``
      - out
      - 1
@@ -777,8 +829,11 @@ The top and the slice keep these rules.
   count) and six fill credits per slice. Each credit counter restarts with its reset.
 - The top sends a request or a fill beat only with a credit, so the slice has no ready on them and takes
   each one.
-- The slice sends a miss request only with a miss credit. The top returns the credit when it pops the
-  request from the miss queue, after the request's last AR handshake.
+- The slice sends a miss request only with a miss credit. The request leaves the top's miss queue when
+  its first burst is loaded into the AR register, and the top returns the credit as a pulse in the cycle
+  after the request's last AR handshake.
+- Every request, credit, miss, fill and status port of the slice meets a strip register in the top
+  (``req*_spare`` aside, which is tied low). The response channel goes straight to the top's ports.
 - The top sends ``flush_start`` only while the slice is idle.
 
 
@@ -802,10 +857,11 @@ Lookups of different keys for one slice from both ports are ordered the same way
 Miss on a row in flight
 -----------------------
 
-A lookup that misses on a key with a busy entry merges if the entry's install write has not been issued
-and the entry has fewer than four waiters. It then gets the row after the install. Otherwise it parks,
-and it is retried at the next install or freed entry in the slice. A lookup that reaches S1 after the
-write hits. A row is never read twice while it is in flight.
+A lookup that misses on a key with a busy entry merges if the entry has fewer than four waiters and has
+not yet entered REPLAY, that is, before the entry's install write is issued or, for a row with an error
+response, before the row is dropped. It then gets the row after the install, or one error beat.
+Otherwise it parks, and it is retried at the next install write or freed entry in the slice. A lookup
+that reaches S1 after the write hits. A row is never read twice while it is in flight.
 
 Hit on a set being installed
 ----------------------------
@@ -827,14 +883,13 @@ Beats of different slices on R
 
 Beats of different IDs may interleave at any beat, and each goes to the slice that ``RID`` names. Beats
 of one ID keep their order. A beat for a slice with a full fill buffer holds ``m_axi_rready`` low for all
-IDs until that slice's next install frees its slots.
+IDs until that slice's next install write or dropped error row frees slots.
 
 Descriptor write
 ----------------
 
-A lookup uses the descriptor in force in its router cycle, the cycle after its port takes it, and keeps
-that format and address until it is answered. A table's format and base can change only while the table
-is disabled.
+A lookup keeps the format and address of its router cycle (see Lookup ports) until it is answered. A
+table's format and base can change only while the table is disabled.
 
 - Disabling a table does not touch lookups already past the router. Later lookups for the table get one
   error beat each, and rows of the table stay cached.
@@ -844,31 +899,36 @@ is disabled.
 Flush
 -----
 
-The lookup ports close when the flush is written and reopen when ``STATUS.flush_busy`` clears, if
+The ``CTRL`` write that starts a flush takes effect at the edge at which its ``BVALID`` rises. A port
+can still take a lookup at that edge and at the next ``clk`` edge, and from then on both ports are
+closed. ``lk*_ready`` rises again one ``clk`` cycle after ``STATUS.flush_busy`` clears, if
 ``CTRL.enable`` is 1 then. A write of ``CTRL`` with both bits set enables the ports and starts the
 flush, so the ports open when it ends. A flush written while the slices sweep after reset waits for the
-sweep.
+sweep. A flush written while ``STATUS.flush_busy`` is 1 is ignored, and the ``enable`` bit of that write
+still takes effect.
 
-- Every lookup taken before the flush is answered with data read before the sweep. If its channel is
-  held, its row can leave after ``flush_busy`` clears.
+- Every lookup taken before the ports close is answered with data read before the sweep. If its
+  channel is held, its row can leave after ``flush_busy`` clears.
 - Every row read from memory for those lookups is installed before the sweep, so no row read before the
   flush is installed after it.
-- A lookup taken after the flush finds all tags invalid.
+- A lookup taken after the ports reopen finds all tags invalid.
 
 Register read and write
 -----------------------
 
-A read and a write of the same register that are in the subordinate together are served in either
-order, so the read returns the value before or after the write. A counter read returns the count at one
-cycle and does not stop the counter.
+A read of a register returns the value of a write to it if the read's ``AR`` handshake is at or after the
+edge at which the write's ``BVALID`` rises, and the value before the write otherwise. A counter read
+returns the count at one cycle and does not stop the counter.
 
 Resets
 ------
 
 A domain enters reset at the second rising edge of its clock after its pin falls and leaves it at the
 second rising edge after the pin rises. The minimum reset length is given under Resets in the
-specification. While a domain is in reset its handshake outputs are low, so no port takes a transfer.
-Transfers completed before the domain entered reset belong to the traffic that the reset drops.
+specification. While a domain is in reset its handshake outputs are low, so no port takes a transfer,
+with two exceptions at the AXI4-Lite port. Its readies follow a reset of the ``clk`` domain one
+``ctrl_clk`` edge late, and ``BVALID`` and ``RVALID`` are gated by ``ctrl_rst_n`` only. Transfers
+completed before the domain entered reset belong to the traffic that the reset drops.
 
 .. list-table::
    :header-rows: 1
@@ -880,16 +940,29 @@ Transfers completed before the domain entered reset belong to the traffic that t
      - ``lk*_ready``, ``rsp*_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` go low. Lookups that were
        taken and not answered are never answered, and a row being sent stops without its last beat. The
        fabric's AXI4 port resets with ``rst_n``, so no read is outstanding across it and no beat from
-       before it is delivered. All registers take their reset values, so all tables are disabled and
-       ``CTRL.enable`` is 0. The AXI4-Lite port takes no new transfer until the ``clk`` domain has left
-       reset. A transfer it took before completes afterwards: a write is dropped and a read returns the
-       register's reset value. After the reset ``STATUS.initializing`` is 1 until the sweep ends.
+       before it is delivered. All registers but the descriptor bases take their reset values, so all
+       tables are disabled and ``CTRL.enable`` is 0. After the reset ``STATUS.initializing`` is 1 until
+       the sweep ends.
    * - ``ctrl_rst_n`` alone
      - The AXI4-Lite port's outputs go low and responses it owed are lost. A write that it took is either
        applied whole or dropped, and no write appears that it did not take. Lookups, responses, AXI4
        traffic, registers and tags are untouched.
    * - both
-     - Both of the above. Everything resets.
+     - Both of the above. Everything resets except the descriptor bases.
+
+The AXI4-Lite port does not reset with ``rst_n`` alone.
+
+- ``AWREADY``, ``WREADY`` and ``ARREADY`` fall at the first ``ctrl_clk`` edge after the ``clk`` domain
+  enters reset, so a write (address and data) and a read can still be taken at that edge. Such a write
+  is dropped, and such a read returns the reset values (a descriptor base returns its unchanged value).
+- The readies rise again at the first ``ctrl_clk`` edge after the ``clk`` domain leaves reset. A write
+  whose address was taken by the edge at which they fell and whose data is taken after the reset, or
+  the reverse, takes effect after the reset.
+- A response owed is still given, during the reset as well. ``BVALID`` and ``RVALID`` never fall before
+  their handshake while ``ctrl_rst_n`` is high.
+- A read taken at or before the edge at which the ``clk`` domain enters reset returns the values before
+  the reset. A write taken by then either takes effect or is dropped. Either way every register but the
+  bases then takes its reset value, so only a base write shows which.
 
 After either reset a port takes its first transfer when its ready rises. Lookups need ``CTRL.enable``
 = 1 first. Lookups taken while the slices sweep wait in the input queues and are answered after the

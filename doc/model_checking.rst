@@ -257,8 +257,9 @@ those of the run that stopped at the error.
 Decisions
 =========
 
-The models needed these rules, which the specification leaves open or states differently. The RTL
-must follow them.
+The models needed these rules, which the specification left open or stated differently. The
+specification now states them where they define behaviour. Where the RTL differs, the specification
+describes the RTL and the line after the rule says how.
 
 #. Only a port lookup needs parking room. A released parked lookup is issued into the slot it leaves,
    and a waiter replay never parks (it hits, or it is an error replay), so neither waits for a free
@@ -266,21 +267,32 @@ must follow them.
    deadlocks (finding 1).
 #. The lookup in S1 counts against the parking room only if it can park, that is, a port lookup or a
    released parked lookup.
+   RTL: every lookup in S1 but a waiter replay counts, error lookups included, which only delays a port
+   lookup.
 #. S0 issues the highest-priority operation that meets its issue conditions. A blocked operation does not
    hold back a lower one that is not blocked.
 #. "An install is issued" means the install write. Parked lookups are released in the cycle the write
    is issued and in the cycle the last waiter of an entry is issued. S1 is empty in the first and holds
    a waiter or nothing in the second, so no lookup parks in a release cycle. The pipeline model asserts
    this (finding 5).
+   RTL: a dropped error row (decision 5) lets a port lookup be in S1 in the cycle its last waiter is
+   issued, so the release also covers a lookup that parks at the release edge.
 #. An error row takes the normal three-cycle install slot with every write enable low. Its fill slots
    are freed and its entry enters REPLAY in the write cycle, as for a good row, so there is one way into
    REPLAY and S1 is empty when it happens.
+   RTL: the row is dropped without an SRAM access or S0 cycle once it heads the install order and no
+   install runs, and its fill slots are freed and its entry enters REPLAY then.
 #. The slice keeps its entries in allocation order from allocation to install read. Miss requests go
    out from the head of that order, fill beats go to the oldest sent entry in it, and installs take its
    head.
 #. With several entries in REPLAY, the lowest entry index replays first.
-#. A waiter replay that misses is a design error. Rule 4 makes it impossible, and an RTL assertion
-   should check it.
+   RTL: an entry starts at once if no other replays, and the entries that wait go lowest index first.
+#. A waiter replay that misses is a design error. Rule 4 makes it impossible, and an assertion in the
+   RTL's S1 stage checks it.
+
+The RTL's install head is a register, so its install read comes at the earliest in the second cycle
+after the row's last beat, one cycle later than the pipeline model allows. The models were not rerun
+with these differences.
 
 
 Findings
@@ -316,10 +328,11 @@ keys whose hashes agree in bits 10:0 (one slice, one set), from tables whose row
    Bench: hold A's fill. Send lookups of B on both ports every cycle. Four must park, the rest must wait
    in the input queues, and all must be answered after the fill returns.
 
-5. A lookup that parks in the cycle of a release is not released. In the design this cannot happen
+5. A lookup that parks in the cycle of a release is not released. In the models this cannot happen
    (decision 4), but it rests on waiter replay outranking the ports. With the ports first, B's fill
    returns with an error, A reaches S1 in the cycle B's last waiter is issued and parks on the busy set,
    the release of that cycle misses it, and no later event comes. A is never answered.
+   The RTL releases a lookup that parks at a release edge with the others.
    Bench: send two lookups of B and let B's fill return with SLVERR. Send a lookup of A every cycle for
    the twenty cycles around the fill's return. B's lookups get one error beat each, and every A lookup
    must be answered with row A.

@@ -86,8 +86,24 @@ A slice holds six 256x128 single-port SRAMs (``fakeram_256x128``) and the logic 
    * - Response register
      - With a two-entry skid, so that ``rsp_ready`` goes only into flops.
 
-``LANES`` is set in the package ``erc_pkg``. We plan eight lanes and accept six to ten after trial
-synthesis. Throughput follows the lane count.
+``LANES`` is set in the package ``erc_pkg`` and is 6. The design supports 6 to 10 lanes, and throughput
+follows the lane count. We planned eight and chose the count after the first synthesis of the slice
+(``flow/synth.tcl``, Yosys with the ASAP7 SS libraries), which gave these cell counts per slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30
+
+   * - ``LANES``
+     - Slice cells
+   * - 6
+     - 38,683
+   * - 8
+     - 43,393
+   * - 10
+     - 47,423
+
+All three are above the estimate of 28,000 cells per slice, so we took six, the count nearest it.
 
 The slice is split into a control part (``erc_slice_control``) and a datapath (``erc_slice_datapath``).
 Control owns S0, the S1 decision, the miss-merge table, parking, the fill buffer, install, sweep, credits,
@@ -146,28 +162,35 @@ Top level pipeline
 Edges are numbered from the edge at which a lookup port accepts a request (E0).
 
 - **Input stage (E0).** The lookup enters a two-entry skid. ``lk*_ready`` is a register, and it is low
-  while ``CTRL.enable`` is 0, while a flush runs, and while the skid is full.
-- **Router (E1).** The router hashes the key, reads the table descriptor, computes the row address and
-  checks the request credit of the target slice. It loads its output register at E1. A lookup carries its
-  table format and row address from here on, so a later descriptor write does not change it. A lookup for a
-  disabled table is still sent, marked as an error. A lookup whose slice has no credit waits in the router
-  and holds the port (head of line).
-- **Distribution (E2, E3).** Each router register is broadcast east and west to one strip register above
-  each slice (E2), which drives that slice's request input. The slice writes its input queue at E3.
-  Request credits (four per port and slice) come back through the slice's credit flop and a strip
+  while ``CTRL.enable`` is 0, while a flush runs, and while the skid is full. It follows the first two
+  one cycle late, because the control registers feed the ready register.
+- **Router (E1).** The router takes the head of the skid, hashes the key, reads the table descriptor,
+  computes the row address and checks the request credit of the target slice. It loads its output
+  register at E1. A lookup carries its table format and row address from here on, so a later descriptor
+  write does not change it. A lookup for a disabled table is still sent, marked as an error. A lookup
+  whose slice has no credit waits in the skid and holds the port (head of line).
+- **Distribution (E2, E3).** Each router register is broadcast east and west to one north strip register
+  above each slice (E2), which drives that slice's request input. The slice writes its input queue at
+  E3. Request credits (four per port and slice) come back through the slice's credit flop and a strip
   register.
 - **Miss path.** A slice's miss request (row address and beat count) passes a south strip register into
-  that slice's two-entry miss queue at the south centre. A round-robin arbiter picks a queue and loads the
-  AR register. A row that crosses a 4 KB boundary is sent as two bursts under the slice's ID, the first
-  up to the boundary. The queue entry is popped after its last AR handshake, and the slice gets its miss
-  credit back.
+  that slice's two-entry miss queue at the south centre. A round-robin arbiter picks a queue and loads
+  the AR register. A row that crosses a 4 KB boundary is sent as two bursts under the slice's ID, the
+  first up to the boundary and the second straight after it. A request leaves its queue when its first
+  burst is loaded into the AR register. The slice's miss credit is a registered pulse in the cycle after
+  the row's last AR handshake, and it reaches the slice through the south strip register.
 - **Fill path.** ``m_axi_rready`` comes from a register. R beats land in a two-entry skid at the south
-  centre and travel on the fill bus (centre register, then a strip register per slice) to the slice that
-  ``m_axi_rid`` names. A beat leaves the skid only when that slice has a fill credit. The top starts with
-  six credits per slice, one per beat slot.
+  centre and travel on the fill bus (centre register, then a south strip register per slice) to the
+  slice that ``m_axi_rid`` names. A beat leaves the skid only when that slice has a fill credit. The top
+  starts with six credits per slice, one per beat slot, and the slice returns them through the south
+  strip register.
+- **Status.** Each slice's ``flush_start``, ``idle``, ``sweeping``, ``stat_hit`` and ``stat_miss`` pass a
+  north strip register, so the control logic sees each of them one cycle after the slice's own
+  register.
 - **Register bus.** The AXI4-Lite subordinate in the west strip writes a control register with a strobe
-  one ``clk`` cycle long. Reads sample the ``clk`` flops directly. Both are timed as synchronous paths,
-  because ``ctrl_clk`` is ``clk`` divided by two from the same source.
+  one ``clk`` cycle long. For reads, a ``clk`` register loads the word at the read address every cycle,
+  and the subordinate takes it one ``ctrl_clk`` cycle after the address. Both are timed as synchronous
+  paths, because ``ctrl_clk`` is ``clk`` divided by two from the same source.
 
 
 Slice pipeline
@@ -202,15 +225,22 @@ only in S1, so S1 registers everything that later stages use.
 The S0 arbiter takes one operation per cycle in this priority:
 
 #. the tag sweep (after reset or a flush, to the exclusion of everything else),
-#. an install,
+#. an install, which holds S0 for three cycles,
 #. a waiter replay,
 #. a released parked lookup,
 #. the two port queues, round robin.
 
-A lookup of any kind is issued only if a row queue slot is reserved for it and the parking queue has a
-free slot for it and one for the lookup now in S1. The slot is reserved at issue and returned at S2 when
-the lookup writes no row. A port queue returns a request credit (``reqN_credit``) when a request leaves
-it.
+Every lookup, whatever its kind, needs a row queue slot. The slot is reserved at issue and returned at
+S2 when the lookup writes no row. A port lookup also needs parking room: the parked lookups plus the
+lookup now in S1, unless that is a waiter replay, must number fewer than four. Released parked lookups
+and waiter replays need no parking room. A released lookup has left its own slot and can at most park
+into it again, and a waiter replay always hits (see Miss handling). Only the ports have a condition of
+their own, so a waiting port never holds back a replay or a released lookup. A port queue returns a
+request credit (``reqN_credit``) when a request leaves it.
+
+An earlier form of the rule asked parking room of every lookup. Both Murphi models deadlock with it
+(Model checking of the miss-merge path, Findings), because waiter replays then wait for parked lookups
+that wait for the waiters' entry.
 
 The tag compare, the match against the miss-merge table and the merge-or-allocate decision finish in the
 cycle of the tag read, and the table is written at the end of it. The next lookup in S1 therefore sees
@@ -530,7 +560,8 @@ An error lookup (``reqN_error``, a disabled table) skips the tables and writes o
 queue.
 
 Rule 4 keeps one busy entry per set. No install can then evict a row whose waiters have not yet replayed,
-so a waiter always hits.
+so a waiter always hits. A waiter replay that misses is a design error, and an assertion in S1 checks
+for it in simulation.
 
 Entries
 -------
@@ -553,22 +584,28 @@ a waiter list of up to four tag and port pairs (the allocating lookup first) and
    * - INSTALLING
      - The install read is issued and its write is not.
    * - REPLAY
-     - The waiters re-enter S0, one per cycle.
+     - The row is written, or dropped after an error response. The waiters re-enter S0, one per cycle.
 
-The entry is free again when its last waiter has been issued. It accepts merges until the install's write
-is issued. No lookup is in S1 between the install read and the write, so nothing can slip between them.
+The entry accepts merges until it enters REPLAY and is free again when its last waiter has been issued.
+No lookup is in S1 between an install's read and its write, so nothing can slip between them.
 
-Miss requests leave the slice in allocation order, one per miss credit. The slice starts with two miss
-credits, one per slot of its miss queue at the top. The top gives one back when it pops the queue entry,
-after the entry's last AR handshake.
+The slice keeps its entries in allocation order from allocation to install. Miss requests leave from the
+head of that order, one per miss credit, fill beats go to the oldest entry whose request has been sent,
+and installs take the oldest entry. The fills carry no entry number, so the order must hold at every
+step. The slice starts with two miss credits, one per slot of its miss queue at the top (see Top level
+pipeline for when they come back).
 
 Parking
 -------
 
-The parking queue holds four lookups in order. When an entry is freed or an install is issued, all
-parked lookups are marked released, and the released lookups re-enter S0 in order, above the ports. One that
-fails again parks again. A parked lookup does not spin in S0, so the ports keep their slots while a
-hot row is out.
+The parking queue holds four lookups in order. Two events release all parked lookups: an install write
+and the issue of an entry's last waiter, which frees the entry. These are the only events that can
+change a parked lookup's decision. A lookup that parks at the edge of a release is released with the
+others, because it was decided on the table as it stood before the event.
+
+Released lookups re-enter S0 from the head of the queue, in order, above the ports. One that fails again
+parks again at the tail and stays there until the next release, so a parked lookup does not spin in S0
+and the ports keep their slots while a hot row is out.
 
 Fill buffer and install
 -----------------------
@@ -577,7 +614,9 @@ Fills for one slice come back in allocation order, because each slice reads unde
 slice counts the beats of each row from the entry's length code (the stride in the row table) and does
 not use RLAST. A row takes consecutive slots of the six-slot ring, wrapping.
 
-When a row is complete, its entry is FILLED and the install takes the SRAM ports for three cycles.
+When a row's last beat is in, its entry is FILLED. The install head (set, way tag and length of the
+oldest filled row) is a register, so the install read is issued at the earliest in the second cycle
+after the cycle that brought the last beat. The install then takes the SRAM ports for three cycles.
 
 #. Cycle c: the install reads the set's tag and metadata words.
 #. Cycle c+1: S1 computes the new tag word, metadata word, start word and bank enables and registers
@@ -585,19 +624,27 @@ When a row is complete, its entry is FILLED and the install takes the SRAM ports
 #. Cycle c+2: the write is issued to the tag array, the metadata array and the banks of the new row.
    Bank b gets row word (b - start) mod 4.
 
-Lookups resume at c+3. The row's fill buffer slots are freed, through ``fill_credit``, when the write is
-issued, so taking fill beats never waits on a response channel. The entry's waiters then replay. A
-waiter re-enters S0 as a lookup, with its hash, format and address from the entry, and it hits.
+The row's fill buffer slots are freed, through ``fill_credit``, when the write is issued, so taking fill
+beats never waits on a response channel. The entry enters REPLAY at the write, and its first waiter is
+issued at c+3. A waiter re-enters S0 as a lookup, with its hash, format and address from the entry, and
+it hits.
 
-If any beat of a row has ``fill_error`` set, nothing is installed, and each waiter replays as an error
-lookup that produces one error beat.
+If any beat of a row has ``fill_error`` set, the row is dropped without an SRAM access. This happens when
+the row is the oldest filled row and no install is running, in the cycle after its last beat at the
+earliest, and it takes no S0 cycle. The row's fill slots are freed and its entry enters REPLAY at that
+edge. A lookup in S1 in that cycle can still merge into the entry. Each waiter then replays as an error
+lookup, which reads no SRAM and produces one error beat. The drop releases no parked lookup, because the
+set is unchanged. The issue of the entry's last waiter releases them.
+
+One entry replays at a time. An entry that enters REPLAY while another replays waits, and the
+lowest-numbered waiting entry goes next. The order of answers between entries is free at the ports.
 
 Tag sweep
 ---------
 
 After the ``clk`` domain leaves reset, and on a flush, each slice writes its 256 tag words invalid, one
 per cycle. The sweep owns S0. Requests wait in the input queues, and no request credit comes back until
-they leave.
+they leave. The slice's ``sweeping`` output is 1 from its reset until the last tag word is written.
 
 
 Resets
@@ -612,15 +659,22 @@ domain. Both are active low and asynchronous at the pins.
 - Control flops (valid bits, pointers, counters, credits, state machines) have a synchronous reset from
   the synchronizer. Data flops have none, and no other logic sees the raw pin.
 - Every handshake output is its register ANDed with its domain's synchronized reset, both flop outputs,
-  so it changes only at a clock edge. The AXI4-Lite readies and valids are also ANDed with the ``clk``
-  domain's synchronized reset, retimed into ``ctrl_clk`` as a synchronous path.
+  so it changes only at a clock edge.
+- The AXI4-Lite readies are also ANDed with a ``ctrl_clk`` flop that samples the ``clk`` domain's
+  synchronized reset. They close at the first ``ctrl_clk`` edge after the ``clk`` domain enters reset
+  and reopen at the first one after it leaves. We gate from a ``ctrl_clk`` flop because a gate straight
+  from the ``clk`` register would leave about 200 ps for that path after the 940 ps output delay.
+- ``BVALID`` and ``RVALID`` are gated by the ``ctrl_clk`` domain's reset only, because AXI4 never lets a
+  VALID fall before its handshake. A response owed when the ``clk`` domain alone enters reset is still
+  given.
 - A domain enters reset at the second rising edge of its clock after its pin falls, and leaves it at the
-  second rising edge after the pin rises. Its handshake outputs are low in between.
+  second rising edge after the pin rises. Its handshake outputs are low in between, apart from the two
+  AXI4-Lite cases above.
 
 The slices' synchronizers can release one cycle apart from the top's, because the raw reset reaches them
 through buffers. Nothing is sent to a slice until software opens the ports, so the difference does no
-harm. ``STATUS.initializing`` must still read 1 from the end of the reset until every slice has finished
-its sweep.
+harm. After its own release the control logic waits 16 cycles before it looks at the slices'
+``sweeping`` outputs, so ``STATUS.initializing`` reads 1 until every slice has finished its sweep.
 
 .. list-table::
    :header-rows: 1
@@ -629,12 +683,12 @@ its sweep.
    * - Reset
      - Effect
    * - ``rst_n`` alone
-     - All ``clk`` state resets: routers, distribution, slices (whose tags are swept again), miss path,
-       AXI4 manager, control word, descriptors (all tables disabled) and counters. Lookups in flight are
-       dropped and never answered. ``rst_n`` is the AXI4 interface's ARESETn, so the fabric's port resets
-       with it, and no read is outstanding across the reset. The AXI4-Lite side does not reset. It takes
-       no new transfer while the ``clk`` domain is in reset, and a transfer accepted before completes
-       afterwards (a write is dropped, a read returns the reset value).
+     - All ``clk`` state resets: input stages, routers, distribution, slices (whose tags are swept
+       again), miss path, AXI4 manager, control word, descriptor enables and formats (all tables
+       disabled), descriptor bases (to 0) and counters. Lookups in
+       flight are dropped and never answered. ``rst_n`` is the AXI4 interface's ARESETn, so the fabric's
+       port resets with it, and no read is outstanding across the reset. The AXI4-Lite subordinate does
+       not reset. What it does with transfers around the reset is given in the interface specification.
    * - ``ctrl_rst_n`` alone
      - Only the AXI4-Lite subordinate resets. Responses it owed are lost, because ``ctrl_rst_n`` is the
        AXI4-Lite interface's ARESETn and its manager resets too. Registers, tags and traffic are untouched,
@@ -658,18 +712,28 @@ running.
 Flush
 =====
 
-Writing ``CTRL.flush`` starts a flush and sets ``STATUS.flush_busy``.
+Writing ``CTRL.flush`` starts a flush and sets ``STATUS.flush_busy`` at the edge at which the register
+write takes effect.
 
-#. The routers close the lookup ports.
-#. The top waits until every accepted lookup has finished its pass through the slices: router and
-   distribution registers empty, all request credits back, all slices idle. A slice is idle when its
-   input queues, S0 to S2, parking queue, miss-merge table and fill buffer are empty and no sweep runs.
-#. The top pulses ``flush_start`` to all slices, and each sweeps its tags.
-#. When no slice is sweeping, ``STATUS.flush_busy`` clears and the ports reopen if ``CTRL.enable`` is 1.
+#. The control logic closes the lookup ports. ``lk*_ready`` falls one cycle later, so each port can
+   still take a lookup at the write's edge and at the next one.
+#. Four cycles later the top starts to wait until this condition has held for four cycles in a row:
+   input stages and router registers empty, all request credits back, all slices idle. A slice is idle
+   when its input queues, S0 to S2, parking queue, miss-merge table and fill buffer are empty and no
+   install or sweep runs. The four cycles cover the strip registers on the credits and on ``idle``.
+#. The top pulses ``flush_start`` to all slices through the north strip registers, and each slice
+   sweeps its tags.
+#. After 16 cycles, so that every slice's ``sweeping`` has been seen to rise, the top waits until no
+   slice is sweeping. ``STATUS.flush_busy`` then clears, and the ports reopen if ``CTRL.enable`` is 1,
+   with ``lk*_ready`` rising one cycle later.
 
 Every miss is therefore installed before the sweep, and no row fetched before a flush is installed after
 it. Rows already in the row queues and lanes are not part of a slice's idle condition. They stream out
 during and after the flush.
+
+A write of ``CTRL.flush`` while ``STATUS.flush_busy`` is 1 starts no second flush, but its ``enable``
+bit takes effect. A flush written during the sweep after reset starts when ``STATUS.initializing``
+clears.
 
 
 Latency and throughput
@@ -705,24 +769,28 @@ Latency and throughput
      - First beat taken with ``rsp_ready`` high.
 
 A hit's latency, from the request's accepting edge to the edge that takes its first beat, is 12 cycles.
-The limit is 15 cycles, so we keep 3 cycles of margin. The bench's latency run reports the worst case of
-isolated hits.
+The limit is 15 cycles, so we keep 3 cycles of margin. The top-level testbench's run ``latency`` sends
+isolated hits on both ports to every slice and measures 12 cycles for the worst of them.
 
-Each slice streams one beat of ``LANES`` elements per cycle with no gap between rows. A row of E
-elements takes ceil(E / ``LANES``) beats, so at eight lanes a 64-element row takes eight beats, and with
-lookups spread evenly the block delivers one 64-element row per cycle. That needs one lookup per cycle
-over both ports, against the two that the ports can take.
+Each slice streams one beat of ``LANES`` elements per cycle with no gap between rows, so at full
+occupancy the block delivers eight beats, 48 elements, per cycle. A row of E elements takes
+ceil(E / ``LANES``) beats (the interface specification lists them). A 64-element row takes 11 beats, the
+last with four elements, so with lookups spread evenly the block delivers eight 64-element rows every
+11 cycles. That needs eight lookups per 11 cycles over both ports, against the two per cycle that the
+ports can take.
 
 - Request credits do not limit this. The credit loop from the router register back to the router's
   counter is about six cycles, so four credits let one port send four lookups to one slice in any six
-  cycles. An evenly spread workload sends each slice one lookup per eight cycles.
+  cycles. An evenly spread workload of 64-element rows sends each slice one lookup per 11 cycles.
 - The row queue does not limit it either. A slot is held from issue for about five cycles plus the
   row's beats. Four slots therefore keep a channel busy for rows of two beats or more, and the shortest
-  row at eight lanes has two beats.
+  row at six lanes has three beats.
 
-Throughput is measured as beat occupancy of the response channels. The bench's workload run takes at
-least 2,000 hits of 64-element rows after warm-up, spread evenly over the slices, and reports the beats,
-rows and cycles. The goal is ``beats / (8 * cycles)`` of at least 0.95.
+Throughput is measured as beat occupancy of the response channels, ``beats / (8 * cycles)``, with a goal
+of at least 0.95. The testbench's run ``workload`` installs 24 rows per slice, then sends 2,400 hits of
+64-element rows, one lookup per slice in turn on each port with the two ports four slices apart. On the
+current RTL at six lanes it reports 26,400 beats (2,400 rows of 11 beats) in 3,303 cycles, an occupancy
+of 0.999.
 
 
 Floorplan and clocking
@@ -731,10 +799,11 @@ Floorplan and clocking
 Outline
 -------
 
-The outline follows from the cell area at 52% utilization, with the SRAMs counted in the area. Until the
-first synthesis we use planning figures: 4,300 um\ :sup:`2` of slice cells (the register inventory alone is
-6,300 to 7,800 flops) and 8,427 um\ :sup:`2` of SRAM (six macros of 16.72 x 84 um). These figures and
-everything derived from them below are replaced when the first synthesis reports the real area.
+The outline follows from the cell area at 52% utilization, with the SRAMs counted in the area. The slice
+floorplan script derives it from the synthesized cell area in the way shown below. Until placement
+figures are reported we keep the planning figures: 4,300 um\ :sup:`2` of slice cells (the register
+inventory alone is 6,300 to 7,800 flops) and 8,427 um\ :sup:`2` of SRAM (six macros of 16.72 x 84 um).
+Everything derived from them below is a planning figure too.
 
 - Slice area at 52%: (4,300 + 8,427) / 0.52 = 24,475 um\ :sup:`2`.
 - The die is eight slices in a row plus a 12 um west strip, seven 12 um channels and a 12 um east
@@ -770,8 +839,11 @@ everything derived from them below are replaced when the first synthesis reports
      - 12
      - Repeaters and clock taps.
 
-Top channels may be at most 12 um wide, and we use that width everywhere. The strips and channels
-cover 47,772 um\ :sup:`2`. The top's estimate of 14,000 cells comes to about 2,000 um\ :sup:`2` at the
+Top channels may be at most 12 um wide. The floorplan scripts make the west strip, the channels and the
+east strip 11.664 um wide (27 steps of 0.432 um, the widest under 12 um that keeps every slice on the
+tracks of its own pins) and the north and south strips 12 um. The derivation above uses 12 um
+throughout, and the placement figures will replace it. The strips and channels cover 47,772
+um\ :sup:`2` in the plan. The top's estimate of 14,000 cells comes to about 2,000 um\ :sup:`2` at the
 slice's cell size, so the cells do not set the width (planning figure). The slices use only M1 to M5, so
 the top's long buses (the two request broadcasts and the 256-bit fill bus) can run on M6 and M7 above
 them.
@@ -790,7 +862,7 @@ Inside the slice
   66.9 um, which leaves about 29 um on each side of the tag and metadata pair before halos.
 - S3, the lanes, the rotator, the fill packer and the row queue sit in the south centre, where the read
   data of all four banks meets. Only the response register and its skid sit under the response pins, so
-  256 bits travel north once.
+  the 192 bits of lane results travel north once.
 - Each macro keeps a halo and a channel for its pins.
 
 Pins
@@ -803,14 +875,14 @@ Pins
    * - Edge
      - Pins
    * - die north
-     - Lookup ports at the centre (84 pins). Response channels above their slices in slice order (277
-       pins per channel at eight lanes, one per 0.45 um of slice width).
+     - Lookup ports at the centre (84 pins). Response channels above their slices in slice order (211
+       pins per channel at six lanes, one per 0.59 um of slice width).
    * - die south
      - AXI4 read manager at the centre (330 pins).
    * - die west
      - AXI4-Lite (106 pins), clocks, resets, ``scan_en``, ``test_mode`` and the 35 scan chain pairs.
    * - slice north
-     - Request inputs and the response (450 pins on 124.5 um), clock near the centre.
+     - Request inputs and the response (384 pins on 124.5 um at six lanes), clock near the centre.
    * - slice south
      - Miss request, fill, reset and scan.
 
