@@ -44,3 +44,4 @@ test: check-model unit
 
 ci:
 	$(PYTHON) tests/ci_steps.py --threads $(THREADS)
+

@@ -10,9 +10,9 @@ STEPS = [
     ("unit benches", ["unit"]),
     ("top bench, goals and mutants", ["bench-top"]),
     ("slice bench", ["bench-slice"]),
-    ("slice flow to global placement", ["flow-ci"]),
+    ("slice flow through placement", ["flow-ci"]),
     ("slice flow faults", ["flow-faults-slice"]),
-    ("slice floorplan and scan targets", ["check-plan-slice-global"]),
+    ("slice floorplan and scan targets", ["check-plan-slice"]),
     ("early sign-off, slice", ["early-slice"]),
     ("early sign-off, top", ["early-top"]),
 ]
