@@ -27,3 +27,47 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizer so the tester drives the reset directly"
+
+# Port budgets derived from the top's in doc/budgets.rst
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "rsp*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "flush_start"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "idle"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "sweeping"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]

@@ -12,6 +12,7 @@ lint:
 	verilator --lint-only -Wall $(REPO)/rtl/slice/erc_dequant_lane.sv
 
 $(SIM): $(SOURCES)
+	mkdir -p $(BUILD)/obj
 	verilator --binary --timing -j 2 -Wno-fatal --top-module tb_dequant_lane -Mdir $(BUILD)/obj $(SOURCES)
 
 vectors: $(SIM)

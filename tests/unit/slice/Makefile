@@ -31,6 +31,7 @@ all: test
 test: test_install test_xcheck test_stub test_real
 
 $(BUILD)/install/Verc_slice_install: tb_install.cpp $(COMMON) $(MODELS) $(ROOT)/rtl/slice/erc_slice_install.sv
+	mkdir -p $(BUILD)/install
 	verilator $(VERILATOR_FLAGS:erc_slice=erc_slice_install) --Mdir $(BUILD)/install -o Verc_slice_install \
 	  $(COMMON) $(MODELS) $(ROOT)/rtl/slice/erc_slice_install.sv tb_install.cpp
 
@@ -38,10 +39,12 @@ test_install: $(BUILD)/install/Verc_slice_install
 	$<
 
 $(BUILD)/stub/Verc_slice: tb_slice.cpp $(COMMON) $(MODELS) $(SLICE) $(STUB_LANE)
+	mkdir -p $(BUILD)/stub
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/stub -o Verc_slice \
 	  $(COMMON) $(MODELS) $(SLICE) $(STUB_LANE) tb_slice.cpp
 
 $(BUILD)/real/Verc_slice: tb_slice.cpp $(COMMON) $(MODELS) $(SLICE) $(REAL_LANE)
+	mkdir -p $(BUILD)/real
 	verilator $(VERILATOR_FLAGS) -CFLAGS -DREAL_LANE --Mdir $(BUILD)/real -o Verc_slice \
 	  $(COMMON) $(MODELS) $(SLICE) $(REAL_LANE) tb_slice.cpp
 
