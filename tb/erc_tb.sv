@@ -274,6 +274,24 @@ module erc_tb;
   bit shadow_known [16];                   // format and base known; a clk reset leaves only enable defined
   longint closed_since = 0;                // no lookup may be accepted from this cycle on; -1 when open
 
+  // ACCEPT AND ANSWER LOGS
+  typedef struct {
+    logic [31:0] key;
+    int          port;
+    longint      cycle;
+  } accept_t;
+
+  typedef struct {
+    logic [31:0] key;
+    int          port;
+    longint      first_cycle;                // handshake of the first beat
+    bit          error;
+  } answer_t;
+
+  accept_t accept_log [$];
+  answer_t answer_log [$];
+  longint channel_beats [SLICES];
+
   // LOOKUP STIMULUS
   logic [31:0] lookup_queue [2][$];
   int valid_percent = 100;
@@ -298,6 +316,7 @@ module erc_tb;
   string candidate_why [SLICES][4];
   bit rsp_stalled [SLICES];
   logic [RSP_DATA_W+LANES+12-1:0] rsp_held [SLICES];
+  longint row_first_cycle [SLICES];
 
   // MEASUREMENT
   bit measure_latency = 0;
@@ -369,6 +388,8 @@ module erc_tb;
       rsp_held[s] = '0;
       counted_lookups[s] = 0;
       uncertain_lookups[s] = 0;
+      channel_beats[s] = 0;
+      row_first_cycle[s] = 0;
     end
     for (int t = 0; t < 16; t++) begin
       shadow_descriptor[t] = '0;
@@ -544,6 +565,7 @@ module erc_tb;
     row_open[s] = 1;
     row_port[s] = port;
     row_tag[s] = tag;
+    row_first_cycle[s] = cycle;
     row_beat[s] = 0;
     row_known[s] = 0;
     row_candidates[s] = 0;
@@ -677,6 +699,7 @@ module erc_tb;
       outstanding_total--;
       outstanding_slice[port][s]--;
       answered_total++;
+      answer_log.push_back('{key: lookups[port][tag].key, port: port, first_cycle: row_first_cycle[s], error: was_error});
       if (was_error) begin
         error_rows++;
       end else begin
@@ -775,6 +798,7 @@ module erc_tb;
         rsp_stalled[s] = rsp_valid[s] && !rsp_ready[s];
         rsp_held[s] = beat_now;
         if (rsp_valid[s] && rsp_ready[s]) begin
+          channel_beats[s]++;
           if (window_open) begin
             window_beats++;
             if (window_first < 0) begin
@@ -830,6 +854,7 @@ module erc_tb;
           outstanding_total++;
           outstanding_slice[p][slice]++;
           accepted_total++;
+          accept_log.push_back('{key: lk_key[p], port: p, cycle: cycle});
           if (flush_watch) begin
             flush_accepts.push_back(cycle);
           end
@@ -1786,6 +1811,420 @@ module erc_tb;
     return -1;
   endfunction
 
+  // PROTOCOL CASES
+  // Directed forms of the miss-merge counterexamples found by model checking, all in one slice.
+  // Keys A and B share the slice and a set, and their rows (two and three words) never fit in the
+  // set together.
+  int protocol_slice = 2;
+
+  function automatic logic [47:0] key_row(input logic [31:0] key);
+    return row_address(shadow_descriptor[int'(key[31:28])], key);
+  endfunction
+
+  function automatic int fetch_count(input logic [31:0] key, input int since);
+    int count;
+    count = 0;
+    for (int k = since; k < burst_log.size(); k++) begin
+      if (burst_log[k].address == key_row(key) && burst_log[k].id == key_slice(key)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint fetch_cycle(input logic [31:0] key, input int since);
+    for (int k = since; k < burst_log.size(); k++) begin
+      if (burst_log[k].address == key_row(key) && burst_log[k].id == key_slice(key)) begin
+        return burst_log[k].accept_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint fill_cycle(input logic [31:0] key, input int since);
+    for (int k = since; k < burst_log.size(); k++) begin
+      if (burst_log[k].address == key_row(key) && burst_log[k].id == key_slice(key)) begin
+        return burst_log[k].finish_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int accept_count(input logic [31:0] key, input int since);
+    int count;
+    count = 0;
+    for (int k = since; k < accept_log.size(); k++) begin
+      if (accept_log[k].key == key) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint accept_cycle(input logic [31:0] key, input int port, input int nth, input int since);
+    int seen;
+    seen = 0;
+    for (int k = since; k < accept_log.size(); k++) begin
+      if (accept_log[k].key == key && accept_log[k].port == port) begin
+        if (seen == nth) begin
+          return accept_log[k].cycle;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int answer_count(input logic [31:0] key, input bit error, input int since);
+    int count;
+    count = 0;
+    for (int k = since; k < answer_log.size(); k++) begin
+      if (answer_log[k].key == key && answer_log[k].error == error) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic longint first_answer(input logic [31:0] key, input int since);
+    for (int k = since; k < answer_log.size(); k++) begin
+      if (answer_log[k].key == key) begin
+        return answer_log[k].first_cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic expect_answers(input string label, input logic [31:0] key, input int since, input int rows,
+                                input int errors);
+    int got_rows;
+    int got_errors;
+    got_rows = answer_count(key, 0, since);
+    got_errors = answer_count(key, 1, since);
+    if (got_rows != rows || got_errors != errors) begin
+      fail($sformatf("%s: key %h got %0d rows and %0d error beats, expected %0d and %0d", label, key, got_rows,
+                     got_errors, rows, errors));
+    end
+  endtask
+
+  task automatic expect_fetches(input string label, input logic [31:0] key, input int since, input int count);
+    int got;
+    got = fetch_count(key, since);
+    if (got != count) begin
+      fail($sformatf("%s: row %h of key %h read %0d times, expected %0d", label, key_row(key), key, got, count));
+    end
+  endtask
+
+  // The later key's read must follow the last beat of the earlier key's fill.
+  task automatic expect_read_after_fill(input string label, input logic [31:0] later, input logic [31:0] earlier,
+                                        input int since);
+    longint read;
+    longint filled;
+    read = fetch_cycle(later, since);
+    filled = fill_cycle(earlier, since);
+    if (read < 0 || filled < 0 || read <= filled) begin
+      fail($sformatf("%s: key %h read at cycle %0d, fill of key %h done at cycle %0d", label, later, read, earlier,
+                     filled));
+    end
+  endtask
+
+  task automatic wait_answer(input string label, input logic [31:0] key, input int since, input int limit);
+    int waited;
+    waited = 0;
+    while (first_answer(key, since) < 0) begin
+      wait_cycles(1);
+      waited++;
+      if (waited == limit) begin
+        fail($sformatf("%s: key %h not answered after %0d cycles", label, key, limit));
+        return;
+      end
+    end
+  endtask
+
+  // second lands in a set of the slice not used before, first in the same set
+  task automatic find_pair(input int first_table, input int second_table, output logic [31:0] first,
+                           output logic [31:0] second);
+    logic [31:0] first_hash;
+    logic [31:0] second_hash;
+    find_keys(second_table, protocol_slice, 1);
+    second = found_keys[0];
+    find_keys(first_table, protocol_slice, 1, key_set(second));
+    first = found_keys[0];
+    first_hash = row_hash(first);
+    second_hash = row_hash(second);
+    if (first_hash[10:0] != second_hash[10:0]) begin
+      fail($sformatf("key search: hashes of %h and %h differ in bits 10:0", first, second));
+    end
+  endtask
+
+  task automatic protocol_cases();
+    logic [31:0] a;
+    logic [31:0] b;
+    logic [31:0] c;
+    logic [31:0] d;
+    logic [31:0] hits [$];
+    logic [31:0] order [$];
+    longint hits_expected [SLICES];
+    longint misses_expected [SLICES];
+    int slice;
+    int bursts;
+    int answers;
+    int accepts;
+    int waited;
+    int position;
+    longint beats;
+    string label;
+    slice = protocol_slice;
+    watchdog_cycles = cycle + 30000;
+    memory_settings(4, 20);
+    set_ready(100);
+    for (int s = 0; s < SLICES; s++) begin
+      hits_expected[s] = 0;
+      misses_expected[s] = 0;
+    end
+
+    // case 1: parked lookups and a full waiter list release after the install
+    find_pair(4, 1, a, b);
+    snapshot_counters();
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    accepts = accept_log.size();
+    u_memory.row_hold[key_row(b)] = 1;
+    for (int i = 0; i < 8; i++) begin
+      send(b, i % 2);
+    end
+    wait_cycles(60);
+    send(a, 0);
+    wait_cycles(60);
+    if (accept_count(b, accepts) != 8 || accept_count(a, accepts) != 1) begin
+      fail($sformatf("case 1: %0d lookups of B and %0d of A taken, expected 8 and 1", accept_count(b, accepts),
+                     accept_count(a, accepts)));
+    end
+    expect_fetches("case 1 while B's fill is held", a, bursts, 0);
+    expect_answers("case 1 while B's fill is held", b, answers, 0, 0);
+    u_memory.row_hold.delete(key_row(b));
+    drain();
+    expect_answers("case 1", b, answers, 8, 0);
+    expect_answers("case 1", a, answers, 1, 0);
+    expect_fetches("case 1", b, bursts, 1);
+    expect_fetches("case 1", a, bursts, 1);
+    expect_read_after_fill("case 1", a, b, bursts);
+    if (fetch_cycle(a, bursts) <= first_answer(b, answers)) begin
+      fail($sformatf("case 1: A read at cycle %0d, before B's first answer at cycle %0d", fetch_cycle(a, bursts),
+                     first_answer(b, answers)));
+    end
+    hits_expected[slice] = 4;
+    misses_expected[slice] = 5;
+    check_counter_delta(hits_expected, misses_expected);
+
+    // case 2: a busy set holds back another key until the waiters have replayed
+    find_pair(4, 1, a, b);
+    snapshot_counters();
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    u_memory.row_hold[key_row(b)] = 1;
+    u_memory.row_latency[key_row(a)] = 1;
+    send(b, 0);
+    send(b, 0);
+    send(a, 0);
+    wait_cycles(60);
+    expect_fetches("case 2 while B's fill is held", a, bursts, 0);
+    u_memory.row_hold.delete(key_row(b));
+    drain();
+    expect_answers("case 2", b, answers, 2, 0);
+    expect_answers("case 2", a, answers, 1, 0);
+    expect_fetches("case 2", b, bursts, 1);
+    expect_fetches("case 2", a, bursts, 1);
+    expect_read_after_fill("case 2", a, b, bursts);
+    hits_expected[slice] = 0;
+    misses_expected[slice] = 3;
+    check_counter_delta(hits_expected, misses_expected);
+
+    // case 3: one missing key on both ports in one cycle, another on one port in consecutive cycles
+    find_keys(1, slice, 2);
+    c = found_keys[0];
+    d = found_keys[1];
+    snapshot_counters();
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    accepts = accept_log.size();
+    u_memory.row_latency[key_row(c)] = 80;
+    u_memory.row_latency[key_row(d)] = 80;
+    send(c, 0);
+    send(c, 1);
+    wait_cycles(20);
+    send(d, 0);
+    send(d, 0);
+    drain();
+    if (accept_cycle(c, 0, 0, accepts) < 0 || accept_cycle(c, 0, 0, accepts) != accept_cycle(c, 1, 0, accepts)) begin
+      fail($sformatf("case 3: C taken at cycles %0d and %0d, not in one cycle", accept_cycle(c, 0, 0, accepts),
+                     accept_cycle(c, 1, 0, accepts)));
+    end
+    if (accept_cycle(d, 0, 0, accepts) < 0 || accept_cycle(d, 0, 1, accepts) != accept_cycle(d, 0, 0, accepts) + 1) begin
+      fail($sformatf("case 3: D taken at cycles %0d and %0d, not in consecutive cycles", accept_cycle(d, 0, 0, accepts),
+                     accept_cycle(d, 0, 1, accepts)));
+    end
+    expect_answers("case 3", c, answers, 2, 0);
+    expect_answers("case 3", d, answers, 2, 0);
+    expect_fetches("case 3", c, bursts, 1);
+    expect_fetches("case 3", d, bursts, 1);
+    misses_expected[slice] = 4;
+    check_counter_delta(hits_expected, misses_expected);
+
+    // case 4: a stream of lookups onto a busy set fills the parking queue and then the input queues
+    find_pair(4, 1, a, b);
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    accepts = accept_log.size();
+    u_memory.row_hold[key_row(a)] = 1;
+    send(a, 0);
+    wait_cycles(20);
+    for (int i = 0; i < 10; i++) begin
+      send(b, 0);
+      send(b, 1);
+    end
+    wait_cycles(80);
+    // four parked, four in each input queue and two in each port's input stage
+    if (accept_count(b, accepts) != 16) begin
+      fail($sformatf("case 4: %0d lookups of B taken while A's fill is held, expected 16", accept_count(b, accepts)));
+    end
+    expect_fetches("case 4 while A's fill is held", b, bursts, 0);
+    expect_answers("case 4 while A's fill is held", b, answers, 0, 0);
+    u_memory.row_hold.delete(key_row(a));
+    drain();
+    expect_answers("case 4", a, answers, 1, 0);
+    expect_answers("case 4", b, answers, 20, 0);
+    expect_fetches("case 4", a, bursts, 1);
+    expect_fetches("case 4", b, bursts, 1);
+    expect_read_after_fill("case 4", b, a, bursts);
+
+    // case 5: an error fill and a lookup of the set in every cycle around it, with the fill
+    // released at each offset against the stream. With a single waiter, a lookup issued in the
+    // drop cycle is still in S1 when the last waiter is issued and parks at the release edge.
+    for (int waiters = 1; waiters <= 2; waiters++) begin
+      for (int release_at = -6; release_at < 14; release_at++) begin
+        label = $sformatf("case 5 with %0d waiters at offset %0d", waiters, release_at);
+        find_pair(1, 4, a, b);
+        bursts = burst_log.size();
+        answers = answer_log.size();
+        u_memory.row_hold[key_row(b)] = 1;
+        u_memory.row_error[key_row(b)] = 1;
+        for (int i = 0; i < waiters; i++) begin
+          send(b, i);
+        end
+        wait_cycles(30);
+        for (int i = -8; i < 20; i++) begin
+          if (i == release_at) begin
+            u_memory.row_hold.delete(key_row(b));
+          end
+          if (i >= 0) begin
+            send(a, i % 2);
+          end
+          wait_cycles(1);
+        end
+        drain();
+        u_memory.row_error.delete(key_row(b));
+        expect_answers(label, b, answers, 0, waiters);
+        expect_answers(label, a, answers, 20, 0);
+        expect_fetches(label, b, bursts, 1);
+        expect_fetches(label, a, bursts, 1);
+      end
+    end
+
+    // case 6: parked lookups that park again stay parked, and hits of another set keep streaming
+    find_keys(3, slice, 4);
+    hits = found_keys;
+    foreach (hits[i]) begin
+      send(hits[i]);
+    end
+    drain();
+    find_pair(4, 1, a, b);
+    find_keys(1, slice, 1);
+    c = found_keys[0];
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    u_memory.row_latency[key_row(c)] = 40;
+    u_memory.row_hold[key_row(a)] = 1;
+    send(c, 0);
+    wait_cycles(2);
+    send(a, 1);
+    wait_cycles(8);
+    send(b, 0);
+    send(b, 1);
+    wait_cycles(8);
+    for (int i = 0; i < 100; i++) begin
+      send(hits[i % 4], i % 2);
+    end
+    // the install of C and the release of its entry both release the parked lookups of B
+    wait_answer("case 6", c, answers, 400);
+    wait_cycles(10);
+    beats = channel_beats[slice];
+    wait_cycles(120);
+    beats = channel_beats[slice] - beats;
+    if (beats != 120) begin
+      fail($sformatf("case 6: channel %0d carried %0d beats in 120 cycles with A's fill held, expected one per cycle",
+                     slice, beats));
+    end
+    expect_fetches("case 6 while A's fill is held", b, bursts, 0);
+    expect_answers("case 6 while A's fill is held", b, answers, 0, 0);
+    u_memory.row_hold.delete(key_row(a));
+    drain();
+    expect_answers("case 6", a, answers, 1, 0);
+    expect_answers("case 6", b, answers, 2, 0);
+    expect_answers("case 6", c, answers, 1, 0);
+    expect_fetches("case 6", b, bursts, 1);
+    expect_read_after_fill("case 6", b, a, bursts);
+
+    // case 7: a reallocated low entry must not overtake an older miss that waits for a credit
+    find_keys(1, slice, 5);
+    order = found_keys;
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    u_memory.row_hold[key_row(order[0])] = 1;
+    u_memory.row_error[key_row(order[0])] = 1;
+    send(order[0], 0);
+    waited = 0;
+    while (fetch_count(order[0], bursts) == 0 && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    wait_cycles(2);
+    u_memory.arready_hold = 1;
+    wait_cycles(2);
+    for (int i = 1; i < 4; i++) begin
+      send(order[i], 0);
+      wait_cycles(20);
+    end
+    if (burst_log.size() != bursts + 1) begin
+      fail($sformatf("case 7: %0d reads taken with ARREADY held low", burst_log.size() - bursts - 1));
+    end
+    u_memory.row_hold.delete(key_row(order[0]));
+    wait_answer("case 7", order[0], answers, 200);
+    send(order[4], 0);
+    wait_cycles(30);
+    u_memory.arready_hold = 0;
+    drain();
+    u_memory.row_error.delete(key_row(order[0]));
+    position = 0;
+    for (int k = bursts; k < burst_log.size(); k++) begin
+      if (burst_log[k].id == slice) begin
+        if (position >= order.size() || burst_log[k].address != key_row(order[position])) begin
+          fail($sformatf("case 7: read %0d of the slice is at %h, expected the row of key %h at %h", position,
+                         burst_log[k].address, position < order.size() ? order[position] : 32'd0,
+                         position < order.size() ? key_row(order[position]) : 48'd0));
+        end
+        position++;
+      end
+    end
+    if (position != order.size()) begin
+      fail($sformatf("case 7: %0d reads of the slice, expected %0d", position, order.size()));
+    end
+    expect_answers("case 7", order[0], answers, 0, 1);
+    for (int i = 1; i < order.size(); i++) begin
+      expect_answers("case 7", order[i], answers, 1, 0);
+    end
+  endtask
+
   // HOT ROW, WAITERS AND SET CONFLICTS
   task automatic test_hot_row();
     logic [31:0] hot_hits [$];
@@ -1937,6 +2376,9 @@ module erc_tb;
       send(keys[i]);
     end
     drain();
+
+    // protocol cases from model checking
+    protocol_cases();
     check_counters();
     check_idle_status();
   endtask

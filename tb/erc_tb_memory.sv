@@ -36,6 +36,8 @@ module erc_tb_memory (
   bit hold_data = 0;                // deliver nothing until cleared
   int max_outstanding = 24;
   int row_latency [logic [47:0]];   // fixed latency for a burst at this address
+  bit row_hold [logic [47:0]];      // a burst at this address waits until its entry is deleted
+  bit row_error [logic [47:0]];     // a burst at this address returns SLVERR on every beat
   logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
 
   // OBSERVATIONS
@@ -183,6 +185,7 @@ module erc_tb_memory (
         entry.id = int'(arid);
         entry.accept_cycle = cycle;
         entry.delivered = 0;
+        entry.finish_cycle = -1;
         entry.error = 0;
         entry.error_answered = 0;
         burst_log.push_back(entry);
@@ -195,6 +198,9 @@ module erc_tb_memory (
           item.due_cycle = cycle + longint'(latency_min + random_below(latency_max - latency_min + 1));
         end
         item.error_burst = random_below(100) < error_percent;
+        if (row_error.exists(araddr)) begin
+          item.error_burst = 1;
+        end
         item.error_sent = 0;
         pending[arid].push_back(item);
         outstanding++;
@@ -211,6 +217,7 @@ module erc_tb_memory (
         end
         item.next_beat++;
         if (item.next_beat == burst_log[item.log_index].beats) begin
+          burst_log[item.log_index].finish_cycle = cycle;
           void'(pending[r_id].pop_front());
           outstanding--;
           current_id = -1;
@@ -225,7 +232,9 @@ module erc_tb_memory (
       if (!r_active && !hold_data && random_below(100) < rvalid_percent) begin
         candidates.delete();
         for (int i = 0; i < 8; i++) begin
-          if (pending[i].size() != 0 && pending[i][0].due_cycle <= cycle) begin
+          // A held row also holds every later burst of its ID, as AXI4 ordering requires.
+          if (pending[i].size() != 0 && pending[i][0].due_cycle <= cycle
+              && !row_hold.exists(burst_log[pending[i][0].log_index].address)) begin
             if (interleave || current_id < 0 || current_id == i) begin
               candidates.push_back(i);
             end
@@ -237,7 +246,9 @@ module erc_tb_memory (
           entry = burst_log[item.log_index];
           beat_address = entry.address + 48'(item.next_beat * 32);
           beat_error = 0;
-          if (item.error_burst) begin
+          if (row_error.exists(entry.address)) begin
+            beat_error = 1;
+          end else if (item.error_burst) begin
             beat_error = (item.next_beat == entry.beats - 1 && !item.error_sent) || random_below(2) == 1;
           end
           r_active = 1;
@@ -247,7 +258,11 @@ module erc_tb_memory (
           rvalid <= 1'b1;
           rid <= 3'(pick);
           rdata <= beat_data(beat_address);
-          rresp <= beat_error ? (random_below(2) == 1 ? 2'b10 : 2'b11) : 2'b00;
+          if (row_error.exists(entry.address)) begin
+            rresp <= 2'b10;
+          end else begin
+            rresp <= beat_error ? (random_below(2) == 1 ? 2'b10 : 2'b11) : 2'b00;
+          end
           rlast <= item.next_beat == entry.beats - 1;
         end else begin
           rvalid <= 1'b0;

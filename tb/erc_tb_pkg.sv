@@ -288,6 +288,7 @@ package erc_tb_pkg;
     int          id;
     longint      accept_cycle;
     int          delivered;
+    longint      finish_cycle;            // cycle of the last beat's handshake, -1 until then
     bit          error;
     bit          error_answered;
   } burst_t;
