@@ -20,7 +20,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "erc_slice"
 lef = "build/flow/erc_slice/erc_slice.lef"
-lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", fast = "build/flow/erc_slice/erc_slice_fast.lib" }
+lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", typical = "build/flow/erc_slice/erc_slice_typical.lib", fast = "build/flow/erc_slice/erc_slice_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -33,3 +33,17 @@ scheme = "other"
 from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
+
+# Scan ports in function mode hold their shift-mode values; the SDC gives them half a period.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+# Shift mode: every port gets 2 ns of the 10 ns shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
