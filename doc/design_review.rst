@@ -125,7 +125,7 @@ Findings on the architecture
 Findings on later changes
 =========================
 
-The design work changed the architecture, and the changes were reviewed the same way. DR-17 was found
+DR-13 to DR-16 came from a second reading of the plan, before the RTL. DR-17 was found
 by the Murphi models of the miss-merge path (Model checking of the miss-merge path).
 
 .. list-table::
