@@ -45,3 +45,9 @@ test: check-model unit
 ci:
 	$(PYTHON) tests/ci_steps.py --threads $(THREADS)
 
+
+# LAYOUT PICTURES FOR runs/
+.PHONY: pictures
+pictures: place-top
+	DB=$(FLOW_SLICE_BUILD)/4_placed.odb PNG=runs/erc_slice_placed.png WIDTH=520 $(OPENROAD) -python -no_init flow/picture.py
+	DB=$(FLOW_TOP_BUILD)/4_placed.odb PNG=runs/erc_top_placed.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py

@@ -60,6 +60,10 @@ tree are not meaningful and are not listed.
      - none yet
      - 23,386 cells, die 1,145.2 x 229.2 um
 
+r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
+written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. The pictures are made by
+``make pictures`` (``flow/picture.py``).
+
 Records: ``r01_r02_first_synthesis.rst`` (cell counts and the choice of ``LANES``),
 ``r03_top_first_placement.rst``, ``r04_r05_placement.rst``. Pictures: ``erc_slice_placed.png`` and
 ``erc_top_placed.png`` (r04 and r05).
