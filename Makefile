@@ -6,7 +6,7 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 CI_OUT := build/ci
 
-.PHONY: all test ci model unit check-model bench-top bench-slice early-slice early-top
+.PHONY: all test ci model unit check-model bench-top bench-slice early-slice early-top four-state four-state-fault
 
 all: place-top
 
@@ -25,9 +25,16 @@ unit:
 	$(PYTHON) tests/unit/datapath/run.py --lanes 6 --seeds 1
 	$(MAKE) -C tests/unit/slice test
 
+# FOUR-STATE SIMULATION
+four-state:
+	tests/four_state/run.sh
+
+four-state-fault:
+	! tests/four_state/run.sh --fault x_after_reset
+
 # SIGN-OFF CHECKS ON THE SOURCES
 bench-top:
-	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,goals,mutants -j $(THREADS) --out $(CI_OUT)/top
+	$(SIGNOFF) run signoff/erc_top.toml --only lock,design,bench,goals,coverage,mutants -j $(THREADS) --out $(CI_OUT)/top
 
 bench-slice:
 	$(SIGNOFF) run signoff/erc_slice.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/slice

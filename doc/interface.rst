@@ -545,7 +545,7 @@ Register map
 
 Every other address, ``0x10C + 16t`` included, is unmapped. Bits not listed below read 0 and are
 ignored on writes. The registers reset with ``rst_n`` and none with ``ctrl_rst_n``. The descriptor bases
-have no reset at all.
+reset to 0 like the other fields.
 
 CTRL
 ----
@@ -940,7 +940,7 @@ completed before the domain entered reset belong to the traffic that the reset d
      - ``lk*_ready``, ``rsp*_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` go low. Lookups that were
        taken and not answered are never answered, and a row being sent stops without its last beat. The
        fabric's AXI4 port resets with ``rst_n``, so no read is outstanding across it and no beat from
-       before it is delivered. All registers but the descriptor bases take their reset values, so all
+       before it is delivered. All registers take their reset values, so all
        tables are disabled and ``CTRL.enable`` is 0. After the reset ``STATUS.initializing`` is 1 until
        the sweep ends.
    * - ``ctrl_rst_n`` alone
@@ -948,21 +948,21 @@ completed before the domain entered reset belong to the traffic that the reset d
        applied whole or dropped, and no write appears that it did not take. Lookups, responses, AXI4
        traffic, registers and tags are untouched.
    * - both
-     - Both of the above. Everything resets except the descriptor bases.
+     - Both of the above. Everything resets.
 
 The AXI4-Lite port does not reset with ``rst_n`` alone.
 
 - ``AWREADY``, ``WREADY`` and ``ARREADY`` fall at the first ``ctrl_clk`` edge after the ``clk`` domain
   enters reset, so a write (address and data) and a read can still be taken at that edge. Such a write
-  is dropped, and such a read returns the reset values (a descriptor base returns its unchanged value).
+  is dropped, and such a read returns the reset values.
 - The readies rise again at the first ``ctrl_clk`` edge after the ``clk`` domain leaves reset. A write
   whose address was taken by the edge at which they fell and whose data is taken after the reset, or
   the reverse, takes effect after the reset.
 - A response owed is still given, during the reset as well. ``BVALID`` and ``RVALID`` never fall before
   their handshake while ``ctrl_rst_n`` is high.
 - A read taken at or before the edge at which the ``clk`` domain enters reset returns the values before
-  the reset. A write taken by then either takes effect or is dropped. Either way every register but the
-  bases then takes its reset value, so only a base write shows which.
+  the reset. A write taken by then either takes effect or is dropped. Either way every register then
+  takes its reset value, so the ports cannot show which.
 
 After either reset a port takes its first transfer when its ready rises. Lookups need ``CTRL.enable``
 = 1 first. Lookups taken while the slices sweep wait in the input queues and are answered after the

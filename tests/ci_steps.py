@@ -8,7 +8,8 @@ import time
 STEPS = [
     ("reference model", ["check-model"]),
     ("unit benches", ["unit"]),
-    ("top bench, goals and mutants", ["bench-top"]),
+    ("four-state simulation", ["four-state"]),
+    ("top bench, goals, coverage and mutants", ["bench-top"]),
     ("slice bench", ["bench-slice"]),
     ("slice flow through placement", ["flow-ci"]),
     ("slice flow faults", ["flow-faults-slice"]),

@@ -13,6 +13,7 @@ module erc_slice_rotator (
 
   logic [3:0][127:0] bank_words;                // one word per bank
   logic [3:0][31:0]  way_meta;                  // scale and bias per way
+  logic [31:0]       selected_meta;             // the hit way's scale and bias
 
   // S1 CAPTURE
   always_ff @(posedge clk) begin
@@ -30,7 +31,8 @@ module erc_slice_rotator (
   end
 
   // WAY SCALE AND BIAS
-  assign scale = way_meta[way][15:0];
-  assign bias = way_meta[way][31:16];
+  assign selected_meta = way_meta[way];
+  assign scale = selected_meta[15:0];
+  assign bias = selected_meta[31:16];
 
 endmodule

@@ -131,7 +131,14 @@ module erc_control
       desc_enable[desc_table] <= bus_write_data[0];
       if (!desc_enable[desc_table]) begin
         desc_wide[desc_table] <= bus_write_data[1];
-        desc_length[2*desc_table +: 2] <= bus_write_data[3:2];
+        // The length code is written through constant selects. A variable part-select on the
+        // left becomes a shift by a negative amount in a flattened Yosys netlist, and Verilator
+        // reads that shift wrongly, so a netlist simulation would keep every code but table 0's.
+        for (int t = 0; t < 16; t++) begin
+          if (desc_table == 4'(t)) begin
+            desc_length[2*t +: 2] <= bus_write_data[3:2];
+          end
+        end
         desc_stride_one[desc_table] <= (bus_write_data[3:2] == 2'd0) | (bus_write_data[3:2] == 2'd3);
         desc_stride_two[desc_table] <= (bus_write_data[3:2] != 2'd0);
       end
