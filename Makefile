@@ -46,6 +46,32 @@ early-slice: place-global-slice
 early-top: synth-top
 	$(SIGNOFF) run signoff/erc_top.toml --early $(FLOW_TOP_BUILD)/synth.v -j $(THREADS) --out $(CI_OUT)/early_top
 
+# FULL SIGN-OFF
+# Both levels to GDS, the sign-off runs of the slice and then the top, and the project's own checks
+# on the final views.
+.PHONY: signoff signoff-slice signoff-top flat-timing check-plan-final check-figures check-figures-fault
+signoff-slice: final-slice
+	$(SIGNOFF) run signoff/erc_slice.toml -j $(THREADS) --out build/signoff/erc_slice
+
+signoff-top: final-top signoff-slice
+	$(SIGNOFF) run signoff/erc_top.toml -j $(THREADS) --out build/signoff/erc_top
+
+flat-timing: final-top
+	THREADS=$(THREADS) flow/flat_timing.sh
+
+check-plan-final: final-top
+	$(MAKE) check-plan-slice PLAN_DB=$(FLOW_SLICE_BUILD)/7_routed.odb
+	$(MAKE) check-plan-top PLAN_DB=$(FLOW_TOP_BUILD)/7_routed.odb
+
+check-figures: signoff-top
+	$(PYTHON) tests/figures/check_figures.py
+
+# The slice drops 2.5% and the top 1.0% in these inputs, so the sum is over the 3% limit.
+check-figures-fault:
+	! $(PYTHON) tests/figures/check_figures.py --slice tests/cases/figures_slice_over.json --top tests/cases/figures_top.json
+
+signoff: signoff-top flat-timing check-plan-final four-state check-figures
+
 # LANDING CHECKS
 test: check-model unit
 

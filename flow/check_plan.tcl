@@ -236,8 +236,88 @@ foreach inst [$block getInsts] {
 }
 verdict scan_ready [expr {![llength $unmapped]}] \
   [expr {[llength $unmapped] ? "[llength $unmapped] flops without a scan twin, first: [lrange $unmapped 0 2]" : "all [expr {$flops + $scan_flops}] flops have an SDFH twin"}]
-verdict scan [expr {$scan_flops > 0 && $flops == 0}] \
-  [expr {$scan_flops == 0 ? "scan chains are not yet inserted: 0 of $flops flops are scan flops, no chain is stitched" : "$scan_flops scan flops, $flops plain flops left"}]
+verdict scan_flops [expr {$scan_flops > 0 && $flops == 0}] \
+  [expr {$scan_flops == 0 ? "no scan flops: 0 of $flops flops are scan flops" : "$scan_flops scan flops, $flops plain flops left"}]
+
+# CHAINS
+# Each chain is traced from its scan_in port through buffers to the SI pins and on to its scan_out
+# port. It must hold flops of one clock only and must not end on a synchronizer's first stage.
+source $flow_dir/scan.tcl
+proc chain_next {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} { lappend found $bterm }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDFH* $master] && $pin eq "SI"} {
+        lappend found $iterm
+      } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+set chained {}
+set faults {}
+set chain_lines {}
+set expected_chains 0
+dict for {root indices} $scan_chains { incr expected_chains [llength $indices] }
+dict for {root indices} $scan_chains {
+  foreach index $indices {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+      lappend faults "chain $index has no scan_in net"
+      continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set roots {}
+    while {1} {
+      set next [chain_next $net]
+      if {[llength $next] != 1} {
+        lappend faults "chain $index branches or breaks after [expr {$last eq "" ? "scan_in" : [$last getName]}] ([llength $next] successors)"
+        break
+      }
+      set next [lindex $next 0]
+      if {[string match *dbBTerm* $next]} {
+        if {[$next getName] ne "scan_out\[$index\]"} {
+          lappend faults "chain $index ends on [$next getName]"
+        }
+        break
+      }
+      set last [$next getInst]
+      if {[dict exists $chained [$last getName]]} {
+        lappend faults "chain $index loops at [$last getName]"
+        break
+      }
+      dict set chained [$last getName] $index
+      dict set roots [scan_clock_root $last] 1
+      incr length
+      set net [[$last findITerm QN] getNet]
+    }
+    if {$last ne "" && [string match *stage1_n* [$last getName]]} {
+      lappend faults "chain $index ends on the synchronizer stage [$last getName]"
+    }
+    if {[dict size $roots] > 1 || ([dict size $roots] == 1 && [dict keys $roots] ne $root)} {
+      lappend faults "chain $index holds flops of [dict keys $roots], planned $root"
+    }
+    lappend chain_lines "$index:$root:$length"
+  }
+}
+set unchained [expr {$scan_flops - [dict size $chained]}]
+if {$unchained} { lappend faults "$unchained scan flops are on no chain" }
+verdict scan [expr {![llength $faults] && [llength $chain_lines] == $expected_chains}] \
+  [expr {[llength $faults] ? [join [lrange $faults 0 3] "; "] : "$expected_chains chains (index:clock:flops) [join $chain_lines { }], every scan flop on one"}]
 
 # VERDICT
 puts [format "%-12s %-8s %s" item state detail]

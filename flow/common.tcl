@@ -8,13 +8,30 @@ file mkdir $report_dir
 
 # The kit's SS tables repeat some arcs on output pins.
 suppress_message STA 1212
+# The kit's RVT FF SIMPLE file is a later release whose XOR and half-adder arcs carry other conditions.
+suppress_message STA 1111
 
 # VIEWS
+# CORNERS names the corners of a stage (slow, or slow fast). The slice's views for the top come
+# in EXTRA_LIBS (slow) and EXTRA_FAST_LIBS (fast).
 proc read_timing_views {} {
   global sram_lib design
-  foreach lib [corner_libs SS] { read_liberty $lib }
-  read_liberty $sram_lib
-  foreach lib [split [string trim $::env(EXTRA_LIBS)]] { read_liberty $lib }
+  set corners slow
+  if {[info exists ::env(CORNERS)] && [string trim $::env(CORNERS)] ne ""} {
+    set corners [string trim $::env(CORNERS)]
+  }
+  set several [expr {[llength $corners] > 1}]
+  if {$several} { define_corners {*}$corners }
+  foreach corner $corners {
+    set corner_args [expr {$several ? [list -corner $corner] : {}}]
+    set kit_corner [dict get {slow SS fast FF typical TT} $corner]
+    foreach lib [corner_libs $kit_corner] { read_liberty {*}$corner_args $lib }
+    read_liberty {*}$corner_args $sram_lib
+    set extra [expr {$corner eq "fast" ? "EXTRA_FAST_LIBS" : "EXTRA_LIBS"}]
+    if {[info exists ::env($extra)]} {
+      foreach lib [split [string trim $::env($extra)]] { read_liberty {*}$corner_args $lib }
+    }
+  }
 }
 
 proc read_physical_views {} {
@@ -78,7 +95,7 @@ proc check_constraints {mode} {
 
   set scan_inserted 0
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {[string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
       set scan_inserted 1
       break
     }
@@ -92,7 +109,7 @@ proc check_constraints {mode} {
       continue
     }
     if {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
-      if {!$scan_inserted && [string match scan_out* $endpoint]} {
+      if {!$scan_inserted && ([string match scan_out* $endpoint] || [string match */SI $endpoint])} {
         incr unstitched
       } else {
         lappend problems "unconstrained endpoint $endpoint"
@@ -103,7 +120,7 @@ proc check_constraints {mode} {
     if {[string match Warning* $line]} { lappend problems $line }
   }
   if {$unstitched} {
-    puts "constraints ($mode): $unstitched scan outputs are not timed, because scan chains are not yet inserted"
+    puts "constraints ($mode): $unstitched scan inputs and outputs are not timed, because the chains are not yet stitched"
   }
   if {[llength $problems]} {
     puts -nonewline $text

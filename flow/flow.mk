@@ -1,6 +1,7 @@
 THREADS ?= 4
 YOSYS ?= yosys
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 FLOW_BUILD := build/flow
 FLOW_STAMPS := $(FLOW_BUILD)/stamps
@@ -14,7 +15,7 @@ FLOW_TOP_RTL ?= $(FLOW_COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv)) $(sort $(w
 
 FLOW_COMMON := flow/platform.tcl
 FLOW_SYNTH_SCRIPTS := $(FLOW_COMMON) flow/synth.tcl flow/abc.script flow/cell_counts.py
-FLOW_PNR_SCRIPTS := $(FLOW_COMMON) flow/common.tcl
+FLOW_PNR_SCRIPTS := $(FLOW_COMMON) flow/common.tcl flow/scan.tcl
 
 FLOW_SLICE_SDC ?= flow/sdc/erc_slice.func.sdc
 FLOW_SLICE_SHIFT_SDC ?= flow/sdc/erc_slice.shift.sdc
@@ -36,6 +37,7 @@ define openroad_stage
 	@echo "$(3): $(1)"
 	@start=$$(date +%s); \
 	if DESIGN=$(notdir $(2)) OUT_DIR=$(2) SDC="$(4)" SHIFT_SDC="$(5)" EXTRA_LEFS="$(6)" EXTRA_LIBS="$(7)" STAGE_DB="$(8)" \
+	  CORNERS="$(9)" EXTRA_FAST_LIBS="$(10)" \
 	  $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1) > $(2)/logs/$(3).log 2>&1; then \
 	  echo "$(3): done in $$(( $$(date +%s) - start )) s with $(THREADS) threads" | tee $(2)/logs/$(3).time; \
 	else \
@@ -53,6 +55,18 @@ define yosys_stage
 	else \
 	  tail -n 30 $(2)/logs/$(3).log; echo "$(3): FAILED, see $(2)/logs/$(3).log"; exit 1; \
 	fi
+endef
+
+# Streams a routed DEF to GDS; the SRAM has no layout in the kit and keeps only its LEF pins.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+define klayout_stream
+	@echo "gds: $(1)"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(2)/$(1).def --top $(1) --out $(2)/$(1).gds \
+	  --lyt $(FLOW_PLATFORM)/KLayout/asap7.lyt --lef $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+	  $(foreach vt,L SL R,--lef $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef --gds $(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --lef $(FLOW_PLATFORM)/lef/fakeram_256x128.lef --empty fakeram_256x128 $(3) > $(2)/logs/gds.log 2>&1 \
+	  || { tail -n 20 $(2)/logs/gds.log; echo "gds: FAILED"; exit 1; }
+	@tail -n 1 $(2)/logs/gds.log
 endef
 
 .PHONY: FORCE
@@ -74,8 +88,16 @@ $(FLOW_STAMPS)/place-global-slice: FORCE
 $(FLOW_STAMPS)/place-detail-slice: FORCE
 	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/place_detail.tcl flow/erc_slice/paths.tcl $(FLOW_SLICE_SDC) $(FLOW_SLICE_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
 
-$(FLOW_STAMPS)/abstract-slice: FORCE
-	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/abstract.tcl $(FLOW_SLICE_SDC),THREADS=$(THREADS) SDC=$(FLOW_SLICE_SDC))
+FLOW_SLICE_BACKEND := $(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/erc_slice/backend.tcl flow/erc_slice/paths.tcl $(FLOW_SLICE_SDC) $(FLOW_SLICE_SHIFT_SDC)
+
+$(FLOW_STAMPS)/cts-slice: FORCE
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/cts.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/route-slice: FORCE
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/route.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/final-slice: FORCE
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/final.tcl flow/timing_view.tcl flow/gds.py,THREADS=$(THREADS))
 
 $(FLOW_SLICE_BUILD)/synth.v: $(FLOW_STAMPS)/synth-slice
 	$(call yosys_stage,flow/synth.tcl,$(FLOW_SLICE_BUILD),synth,$(FLOW_SLICE_RTL))
@@ -95,26 +117,45 @@ $(FLOW_SLICE_BUILD)/3_place_global.odb: $(FLOW_SLICE_BUILD)/2_pdn.odb $(FLOW_STA
 $(FLOW_SLICE_BUILD)/4_placed.odb: $(FLOW_SLICE_BUILD)/3_place_global.odb $(FLOW_STAMPS)/place-detail-slice
 	$(call openroad_stage,flow/place_detail.tcl,$(FLOW_SLICE_BUILD),place_detail,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC))
 
-$(FLOW_SLICE_BUILD)/erc_slice.lef: $(FLOW_SLICE_BUILD)/4_placed.odb $(FLOW_STAMPS)/abstract-slice
-	$(call openroad_stage,flow/abstract.tcl,$(FLOW_SLICE_BUILD),abstract,$(FLOW_SLICE_SDC))
+$(FLOW_SLICE_BUILD)/5_cts.odb: $(FLOW_SLICE_BUILD)/4_placed.odb $(FLOW_STAMPS)/cts-slice
+	$(call openroad_stage,flow/cts.tcl,$(FLOW_SLICE_BUILD),cts,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-detail-slice place-slice abstract-slice
+$(FLOW_SLICE_BUILD)/7_routed.odb: $(FLOW_SLICE_BUILD)/5_cts.odb $(FLOW_STAMPS)/route-slice
+	$(call openroad_stage,flow/route.tcl,$(FLOW_SLICE_BUILD),route,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
+
+# Hand-off views: netlist, DEF, LEF, SPEF, SDC, a Liberty view per corner (one session each) and GDS.
+$(FLOW_SLICE_BUILD)/erc_slice.gds: $(FLOW_SLICE_BUILD)/7_routed.odb $(FLOW_STAMPS)/final-slice
+	$(call openroad_stage,flow/final.tcl,$(FLOW_SLICE_BUILD),final,$(FLOW_SLICE_SDC),,,,,slow)
+	$(foreach corner,slow typical fast,$(call openroad_stage,flow/timing_view.tcl,$(FLOW_SLICE_BUILD),view_$(corner),$(FLOW_SLICE_SDC),,,,,$(corner))
+	)
+	$(call klayout_stream,erc_slice,$(FLOW_SLICE_BUILD))
+
+$(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_SLICE_BUILD)/erc_slice_slow.lib $(FLOW_SLICE_BUILD)/erc_slice_fast.lib: $(FLOW_SLICE_BUILD)/erc_slice.gds
+
+.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-detail-slice place-slice cts-slice route-slice final-slice
 synth-slice: $(FLOW_SLICE_BUILD)/synth.v
 floorplan-slice: $(FLOW_SLICE_BUILD)/1_floorplan.odb
 pdn-slice: $(FLOW_SLICE_BUILD)/2_pdn.odb
 place-global-slice: $(FLOW_SLICE_BUILD)/3_place_global.odb
 place-detail-slice: $(FLOW_SLICE_BUILD)/4_placed.odb
 place-slice: place-detail-slice
-abstract-slice: $(FLOW_SLICE_BUILD)/erc_slice.lef
+cts-slice: $(FLOW_SLICE_BUILD)/5_cts.odb
+route-slice: $(FLOW_SLICE_BUILD)/7_routed.odb
+final-slice: $(FLOW_SLICE_BUILD)/erc_slice.gds
 
 # TOP
-FLOW_SLICE_VIEWS := $(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_SLICE_BUILD)/erc_slice_slow.lib
+# The slice's hand-off views enter the top's stamps, so a new slice layout reruns the top.
+FLOW_SLICE_LEF := $(FLOW_SLICE_BUILD)/erc_slice.lef
+FLOW_SLICE_SLOW := $(FLOW_SLICE_BUILD)/erc_slice_slow.lib
+FLOW_SLICE_FAST := $(FLOW_SLICE_BUILD)/erc_slice_fast.lib
+FLOW_SLICE_VIEWS := $(FLOW_SLICE_LEF) $(FLOW_SLICE_SLOW) $(FLOW_SLICE_FAST) $(FLOW_SLICE_BUILD)/erc_slice.gds
+FLOW_TOP_BACKEND := $(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/backend.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC)
 
 $(FLOW_STAMPS)/synth-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_RTL) $(FLOW_SYNTH_SCRIPTS) flow/erc_top/settings.tcl,$(FLOW_TOP_RTL))
 
-$(FLOW_STAMPS)/floorplan-top: FORCE
-	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/floorplan.tcl $(FLOW_TOP_SDC),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
+$(FLOW_STAMPS)/floorplan-top: $(FLOW_SLICE_BUILD)/erc_slice.gds FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/floorplan.tcl $(FLOW_TOP_SDC) $(FLOW_SLICE_VIEWS),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
 
 $(FLOW_STAMPS)/pdn-top: FORCE
 	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/pdn.tcl,THREADS=$(THREADS))
@@ -124,6 +165,15 @@ $(FLOW_STAMPS)/place-global-top: FORCE
 
 $(FLOW_STAMPS)/place-detail-top: FORCE
 	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/place_detail.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC),THREADS=$(THREADS) SDC=$(FLOW_TOP_SDC))
+
+$(FLOW_STAMPS)/cts-top: FORCE
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/cts.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/route-top: FORCE
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/route.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/final-top: FORCE
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/final.tcl flow/gds.py,THREADS=$(THREADS))
 
 $(FLOW_TOP_BUILD)/synth.v: $(FLOW_STAMPS)/synth-top
 	$(call yosys_stage,flow/synth.tcl,$(FLOW_TOP_BUILD),synth,$(FLOW_TOP_RTL))
@@ -143,17 +193,29 @@ $(FLOW_TOP_BUILD)/3_place_global.odb: $(FLOW_TOP_BUILD)/2_pdn.odb $(FLOW_STAMPS)
 $(FLOW_TOP_BUILD)/4_placed.odb: $(FLOW_TOP_BUILD)/3_place_global.odb $(FLOW_STAMPS)/place-detail-top
 	$(call openroad_stage,flow/place_detail.tcl,$(FLOW_TOP_BUILD),place_detail,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
 
-.PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top
+$(FLOW_TOP_BUILD)/5_cts.odb: $(FLOW_TOP_BUILD)/4_placed.odb $(FLOW_STAMPS)/cts-top
+	$(call openroad_stage,flow/cts.tcl,$(FLOW_TOP_BUILD),cts,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
+
+$(FLOW_TOP_BUILD)/7_routed.odb: $(FLOW_TOP_BUILD)/5_cts.odb $(FLOW_STAMPS)/route-top
+	$(call openroad_stage,flow/route.tcl,$(FLOW_TOP_BUILD),route,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
+
+$(FLOW_TOP_BUILD)/erc_top.gds: $(FLOW_TOP_BUILD)/7_routed.odb $(FLOW_STAMPS)/final-top
+	$(call openroad_stage,flow/final.tcl,$(FLOW_TOP_BUILD),final,$(FLOW_TOP_SDC),,$(FLOW_SLICE_LEF),$(FLOW_SLICE_SLOW),,slow)
+	$(call klayout_stream,erc_top,$(FLOW_TOP_BUILD),--lef $(FLOW_SLICE_LEF) --gds $(FLOW_SLICE_BUILD)/erc_slice.gds)
+
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top cts-top route-top final-top
 synth-top: $(FLOW_TOP_BUILD)/synth.v
 floorplan-top: $(FLOW_TOP_BUILD)/1_floorplan.odb
 pdn-top: $(FLOW_TOP_BUILD)/2_pdn.odb
 place-global-top: $(FLOW_TOP_BUILD)/3_place_global.odb
 place-detail-top: $(FLOW_TOP_BUILD)/4_placed.odb
 place-top: place-detail-top
+cts-top: $(FLOW_TOP_BUILD)/5_cts.odb
+route-top: $(FLOW_TOP_BUILD)/7_routed.odb
+final-top: $(FLOW_TOP_BUILD)/erc_top.gds
 
 # CHECKS
-# Scan chains come after placement, so until then the plan check lists them as pending.
-PLAN_PENDING ?= scan
+PLAN_PENDING ?=
 
 .PHONY: check-plan-slice check-plan-top flow-faults-slice
 check-plan-slice: $(FLOW_SLICE_BUILD)/4_placed.odb

@@ -17,6 +17,11 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# SCAN CHAINS
+source $flow_dir/scan.tcl
+scan_report [scan_stitch $scan_chains]
+estimate_parasitics -placement
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 repair_electrical 1
 estimate_parasitics -placement

@@ -3,7 +3,15 @@ design = "designs/erc_slice.json"
 
 [files]
 synth = "build/flow/erc_slice/synth.v"
-odb = "build/flow/erc_slice/4_placed.odb"
+odb = "build/flow/erc_slice/7_routed.odb"
+gds = "build/flow/erc_slice/erc_slice.gds"
+
+# Scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched by placement"
 
 [[mode]]
 name = "func"

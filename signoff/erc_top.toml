@@ -4,7 +4,15 @@ related_clocks = [["clk", "ctrl_clk"]]
 
 [files]
 synth = "build/flow/erc_top/synth.v"
-odb = "build/flow/erc_top/4_placed.odb"
+odb = "build/flow/erc_top/7_routed.odb"
+gds = "build/flow/erc_top/erc_top.gds"
+
+# Scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and chains stitched by placement"
 
 [[mode]]
 name = "func"
@@ -20,6 +28,7 @@ name = "fakeram_256x128"
 [[macro]]
 name = "erc_slice"
 lef = "build/flow/erc_slice/erc_slice.lef"
+gds = "build/flow/erc_slice/erc_slice.gds"
 lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", typical = "build/flow/erc_slice/erc_slice_typical.lib", fast = "build/flow/erc_slice/erc_slice_fast.lib" }
 
 [[crossing]]
@@ -34,12 +43,12 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
 
-# Scan ports in function mode hold their shift-mode values; the SDC gives them half a period.
+# Scan ports carry nothing in function mode; slice 7's chains cross the die, so they get 100 ps.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.588]
-output_ns = [0.0, 0.588]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Shift mode: every port gets 2 ns of the 10 ns shift period.
 [[timing.port]]

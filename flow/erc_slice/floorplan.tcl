@@ -40,6 +40,11 @@ puts $handle [format "cell_area_um2 %.1f\nmacro_area_um2 %.1f\nutilization %.2f\
   $cell_area $macro_area $utilization $width $height]
 close $handle
 
+# SCAN FLOPS
+# The outline above comes from the synthesized area, so the swap's extra area is taken from the margin.
+source $flow_dir/scan.tcl
+scan_swap
+
 # The core stands off the die edge so the outer rails keep their vias.
 set core_left $core_inset_x
 set core_bottom $core_inset_y

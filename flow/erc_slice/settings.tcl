@@ -22,6 +22,10 @@ set south_clearance 5.0
 set pin_layer_vertical M3
 set pin_layer_horizontal M4
 
+# SCAN
+# Chains by clock, each with its scan_in and scan_out index
+set scan_chains {clk {0 1 2 3}}
+
 # POWER GRID
 set rail_width 0.018
 set strap_layer M5

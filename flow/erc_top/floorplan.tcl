@@ -28,6 +28,10 @@ puts $handle [format "slice_width_um %.3f\nslice_height_um %.3f\nwidth_um %.3f\n
   $slice_width $slice_height $width $height [expr {$width / $height}]]
 close $handle
 
+# SCAN FLOPS
+source $flow_dir/scan.tcl
+scan_swap
+
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $core_inset_x $core_inset_y [expr {$width - $core_inset_x}] [expr {$height - $core_inset_y}]] \
   -site $site_name

@@ -20,6 +20,10 @@ set axi_span 320.0
 set pin_layer_vertical {M5 M7}
 set pin_layer_horizontal {M4 M6}
 
+# SCAN
+# Chains by clock, each with its scan_in and scan_out index
+set scan_chains {clk {0 1} ctrl_clk {2}}
+
 # POWER GRID
 set rail_width 0.018
 set strap_layer M5

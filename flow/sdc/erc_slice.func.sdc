@@ -62,8 +62,8 @@ set_output_delay {*}$outside -max 200 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET
-# rst_n is asynchronous and feeds only the first synchronizer stage. It starts at the clock edge so the
-# bound below applies to its wire, and it has no hold check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# rst_n is asynchronous and feeds only the first synchronizer stage. It is given no reference pin, so it
+# starts at the clock source and the bound below applies to its wire alone. It has no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 150 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -52,16 +52,19 @@ set_input_delay {*}$control_outside -min 0 [get_ports -filter "direction == inpu
 set_output_delay {*}$control_outside -max 940 [get_ports -filter "direction == output" s_axil_*]
 set_output_delay {*}$control_outside -min 0 [get_ports -filter "direction == output" s_axil_*]
 
-# Scan ports, half the period
-set_input_delay {*}$outside -max 588 [get_ports scan_in*]
+# Scan ports
+# They carry nothing in this mode, but the chains of slice 7 cross the whole die, so the budget is kept
+# to 100 ps on either side.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 588 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
 # Both resets are asynchronous and feed synchronizer first stages, in the top and in every slice.
-# They start at their clock's edge so the bound below applies to their wires, and they have no hold check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
-set_input_delay {*}$control_outside 0 [get_ports ctrl_rst_n]
+# They are given no reference pin, so they start at their clock's source and the bound below applies
+# to their wires alone. They have no hold check.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

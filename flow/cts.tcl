@@ -1,0 +1,193 @@
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/$design/settings.tcl
+source $flow_dir/$design/backend.tcl
+
+open_stage $out_dir/4_placed.odb
+check_macros
+read_constraints $::env(SDC)
+set_parasitic_estimates
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own, balanced apart from the
+# registers. Their clock pins are held off the tree and hung on it afterwards at a chosen depth.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  set pin [$inst findITerm clk]
+  lappend sram_pins [list $pin [$pin getNet]]
+  $pin disconnect
+}
+
+# TREE
+# Clock wires are estimated on M5, where the tree is routed, instead of the kit's average layer.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+estimate_parasitics -placement
+
+# SRAM CLOCK TAPS
+# Each SRAM gets a buffer beside its clock pin, fed from the ungated tree net nearest to it whose
+# arrival leaves the planned lead ahead of the registers' mean. The tap climbs one level while the
+# pin still arrives too late.
+proc pin_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+proc ungated_tree_buffer {inst} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[llength [$net getBTerms]]} { return 1 }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+
+proc tap_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match BUF* [[$driver getMaster] getName]]} {
+        return [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return ""
+}
+
+set register_mean [mean_clock_arrival clk $clock_tap_corner]
+set target [expr {$register_mean - $sram_clock_lead}]
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || ![ungated_tree_buffer $inst]} continue
+  lassign [$inst getLocation] x y
+  lappend taps [list [[$inst findITerm Y] getNet] [pin_arrival [$inst getName]/Y] $x $y]
+}
+if {![llength $taps]} { error "no ungated clock tree buffer to tap" }
+
+set tap_report {}
+set index 0
+foreach entry $sram_pins {
+  lassign $entry pin original
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_cost 1e9
+  foreach tap $taps {
+    lassign $tap net arrival x y
+    if {$arrival > $target - $sram_buffer_ps} continue
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    set cost [expr {$distance + ($target - $sram_buffer_ps - $arrival)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  if {$best eq ""} { error "no clock tree net early enough for [[$pin getInst] getName]" }
+  set tap_net [lindex $best 0]
+  set sram_net [odb::dbNet_create $block "sram_clock_$index"]
+  $pin connect $sram_net
+  set driver [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] "sram_clock_buffer_$index"]
+  $driver setLocation [expr {round($pin_x - 2 * $dbu)}] [expr {round($pin_y)}]
+  $driver setPlacementStatus PLACED
+  [$driver findITerm A] connect $tap_net
+  [$driver findITerm Y] connect $sram_net
+  global_connect
+  estimate_parasitics -placement
+  set name [[$pin getInst] getName]/clk
+  for {set climb 0} {$climb < 3 && [pin_arrival $name] > $target + $sram_lead_tolerance} {incr climb} {
+    set parent [tap_parent $tap_net]
+    if {$parent eq "" || [llength [$parent getBTerms]]} break
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $parent
+    set tap_net $parent
+    estimate_parasitics -placement
+  }
+  incr index
+}
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  set name [[$pin getInst] getName]/clk
+  lappend tap_report [format "%-32s arrival %6.1f ps, registers' mean %6.1f ps, lead %5.1f ps" \
+    $name [pin_arrival $name] $register_mean [expr {$register_mean - [pin_arrival $name]}]]
+}
+
+# CLOCK MATCHING
+# A clock that must meet another's insertion gets buffers at its root, one at a time, until its
+# registers' mean arrival is within half the tolerance.
+set match_report {}
+if {[info exists clock_match]} {
+  lassign $clock_match follower leader tolerance
+  for {set step 0} {$step < 16} {incr step} {
+    set leader_mean [mean_clock_arrival $leader $clock_tap_corner]
+    set follower_mean [mean_clock_arrival $follower $clock_tap_corner]
+    if {$follower_mean >= $leader_mean - $tolerance / 2} break
+    set root_net [[$block findBTerm $follower] getNet]
+    set driven [lindex [lsort [lmap iterm [$root_net getITerms] {[$iterm getInst] getName}]] 0]
+    lassign [[$block findInst $driven] getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -net [$root_net getName] \
+      -buffer_name ${follower}_delay_$step -net_name ${follower}_delay_net_$step \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    estimate_parasitics -placement
+  }
+  set leader_mean [mean_clock_arrival $leader $clock_tap_corner]
+  set follower_mean [mean_clock_arrival $follower $clock_tap_corner]
+  lappend match_report [format "%s mean arrival %.1f ps against %s %.1f ps after %d root buffers (tolerance %.0f ps)" \
+    $follower $follower_mean $leader $leader_mean $step $tolerance]
+  if {abs($follower_mean - $leader_mean) > $tolerance} {
+    error [lindex $match_report end]
+  }
+}
+
+# LEGALIZATION
+global_connect
+detailed_placement
+estimate_parasitics -placement
+report_stage_timing tree
+
+# TIMING REPAIR
+# scan_en is released for hold repair, so the shift paths between neighbours in a chain are
+# repaired with the functional ones.
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# REPORTS
+set handle [open $report_dir/clock_tree.txt w]
+puts $handle [format "registers' mean clock arrival (%s): %.1f ps" $clock_tap_corner $register_mean]
+foreach line [concat $tap_report $match_report] { puts $handle $line }
+close $handle
+report_clock_skew -setup -digits 1 >> $report_dir/clock_tree.txt
+report_clock_skew -hold -digits 1 >> $report_dir/clock_tree.txt
+foreach line [concat $tap_report $match_report] { puts $line }
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+
+check_supplies 0
+check_constraints func
+report_stage_timing cts
+if {[file exists $flow_dir/$design/paths.tcl]} {
+  source $flow_dir/$design/paths.tcl
+  report_key_paths cts
+}
+report_cell_counts cts
+check_vt_mix
+save_stage 5_cts.odb

@@ -1,0 +1,21 @@
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_tap_corner slow
+set sram_clock_lead 60.0
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_buffer_ps 25.0
+set sram_lead_tolerance 15.0
+set hold_margin 10.0
+
+# ctrl_clk meets clk's insertion at the register bus within 30 ps
+set clock_match {ctrl_clk clk 30.0}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# ROUTING
+set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
+set route_end_iteration 64
+

@@ -1,0 +1,53 @@
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/$design/settings.tcl
+source $flow_dir/$design/backend.tcl
+
+open_stage $out_dir/5_cts.odb
+check_macros
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_parasitic_estimates
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# GLOBAL ROUTE
+dict for {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# REPAIR ON ROUTED ESTIMATES
+repair_design
+repair_timing -setup -setup_margin 0
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose
+global_route -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
+estimate_parasitics -global_routing
+global_connect
+check_supplies 0
+report_stage_timing global_route_repaired
+if {[file exists $flow_dir/$design/paths.tcl]} {
+  source $flow_dir/$design/paths.tcl
+  report_key_paths global_route
+}
+save_stage 6_global_route.odb
+
+# DETAILED ROUTE
+# The kit has no antenna rules, so check_antennas only records that nothing was found.
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+check_antennas -report_file $report_dir/antenna.rpt
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_supplies 0
+
+report_cell_counts routed
+check_vt_mix
+save_stage 7_routed.odb
