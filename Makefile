@@ -11,6 +11,7 @@ CI_OUT := build/ci
 all: place-top
 
 include flow/flow.mk
+include equiv/equiv.mk
 
 # MODELS
 check-model:

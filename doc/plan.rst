@@ -918,6 +918,13 @@ Scan
 - Chains do not mix clocks. Each slice has four chains and the top has three, 35 in all, and each chain
   has its own port pair on ``erc_top``.
 - ``test_mode`` bypasses the reset synchronizers.
+- Flops are swapped for their ``SDFH`` twins at the floorplan, so placement sees their size. After
+  global placement each clock's flops are cut into vertical strips, one per chain, and each strip is
+  walked in 4 um bands from the south edge. No chain ends on a synchronizer's first stage.
+- Top chains 0 and 1 are on ``clk`` and chain 2 on ``ctrl_clk``. ``SDFH`` has only ``QN``, so a chain
+  of odd length inverts its pattern.
+- In function mode the top's scan ports get 100 ps on either side. They carry nothing there, but the
+  chains of slice 7 run the whole width of the die.
 
 
 Timing budgets

@@ -24,6 +24,7 @@ module erc_tb;
   string test_name = "workload";
   int seed = 1;
   bit trace = 0;                           // +trace prints every handshake of the ports
+  bit cycle_trace = 0;                     // +cycle_trace prints every port transfer as a "CYCLE" line
 
   // DUT PORTS
   logic scan_en = 1'b0;
@@ -738,6 +739,56 @@ module erc_tb;
     end
   endtask
 
+  // CYCLE TRACE
+  // Lines carry the clk edge, so the reader sorts them and the order of the two clock blocks inside
+  // one time step does not matter. Lanes outside keep and error beats carry no data.
+  task automatic write_cycle_trace();
+    logic [RSP_DATA_W-1:0] data;
+
+    for (int p = 0; p < 2; p++) begin
+      if (lk_valid[p] && lk_ready[p]) begin
+        $display("CYCLE %0d lookup%0d key %h tag %h", cycle, p, lk_key[p], lk_tag[p]);
+      end
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (rsp_valid[s] && rsp_ready[s]) begin
+        data = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (rsp_keep[s][lane] && !rsp_err[s]) begin
+            data[32 * lane +: 32] = rsp_data[s][32 * lane +: 32];
+          end
+        end
+        $display("CYCLE %0d response%0d port %0d tag %h last %0d err %0d keep %b data %h", cycle, s,
+                  rsp_port[s], rsp_tag[s], rsp_last[s], rsp_err[s], rsp_keep[s], data);
+      end
+    end
+    if (m_axi_arvalid && m_axi_arready) begin
+      $display("CYCLE %0d ar addr %h len %0d id %0d size %0d burst %0d", cycle, m_axi_araddr, m_axi_arlen,
+                m_axi_arid, m_axi_arsize, m_axi_arburst);
+    end
+    if (m_axi_rvalid && m_axi_rready) begin
+      $display("CYCLE %0d r id %0d resp %0d last %0d", cycle, m_axi_rid, m_axi_rresp, m_axi_rlast);
+    end
+  endtask
+
+  task automatic write_control_trace(input bit aw, input bit w, input bit b, input bit ar, input bit r);
+    if (aw) begin
+      $display("CYCLE %0d axil aw addr %h", cycle, s_axil_awaddr);
+    end
+    if (w) begin
+      $display("CYCLE %0d axil w data %h strobe %b", cycle, s_axil_wdata, s_axil_wstrb);
+    end
+    if (b) begin
+      $display("CYCLE %0d axil b resp %0d", cycle, s_axil_bresp);
+    end
+    if (ar) begin
+      $display("CYCLE %0d axil ar addr %h", cycle, s_axil_araddr);
+    end
+    if (r) begin
+      $display("CYCLE %0d axil r data %h resp %0d", cycle, s_axil_rdata, s_axil_rresp);
+    end
+  endtask
+
   always @(posedge clk) begin
     bit clk_in_reset;
     bit checking;
@@ -751,6 +802,9 @@ module erc_tb;
     clk_in_reset = test_mode ? !rst_n : !rst_samples[1];
     if (trace) begin
       trace_clk_edge(clk_in_reset);
+    end
+    if (cycle_trace != 0) begin
+      write_cycle_trace();
     end
     checking = cycle >= 2;
     rst_samples <= {rst_samples[0], rst_n};
@@ -1120,6 +1174,9 @@ module erc_tb;
       $display("trace %0d: AXI4-Lite AW %0d W %0d B %0d AR %0d R %0d addr %h data %h/%h, rst_n samples %b ctrl %b",
                cycle, aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake, axil_current.address,
                s_axil_wdata, s_axil_rdata, rst_samples, ctrl_rst_samples);
+    end
+    if (cycle_trace != 0) begin
+      write_control_trace(aw_handshake, w_handshake, b_handshake, ar_handshake, r_handshake);
     end
     ctrl_cycle <= ctrl_cycle + 1;
   end
@@ -2225,6 +2282,115 @@ module erc_tb;
     end
   endtask
 
+  // RING PACKING
+  // A new set in every slice takes rows of one to four words in a fixed order. Rows leave a set
+  // only from its oldest end, so a queue of the set's rows, oldest first, predicts every hit.
+  function automatic int cache_words(input int table_id);
+    return int'(shadow_descriptor[table_id].length) + 1;
+  endfunction
+
+  task automatic ring_packing();
+    int tables [10] = '{3, 3, 1, 3, 3, 3, 3, 1, 4, 5};
+    int order [34] = '{0, 1, 2, 3, 4, 5, 3, 6, 6, 7, 5, 6, 7, 4, 8, 2, 9, 9, 0, 1, 3, 4, 0, 1, 3, 4, 2, 3, 4, 2,
+                       8, 4, 2, 8};
+    logic [31:0] keys [SLICES][10];
+    int resident [$];
+    int used;
+    bit hit;
+    int bursts;
+    longint hits_expected [SLICES];
+    longint misses_expected [SLICES];
+    for (int s = 0; s < SLICES; s++) begin
+      find_keys(tables[0], s, 1);
+      keys[s][0] = found_keys[0];
+      for (int k = 1; k < 10; k++) begin
+        find_keys(tables[k], s, 1, key_set(keys[s][0]));
+        keys[s][k] = found_keys[0];
+      end
+      hits_expected[s] = 0;
+      misses_expected[s] = 0;
+    end
+    snapshot_counters();
+
+    foreach (order[i]) begin
+      hit = 0;
+      foreach (resident[r]) begin
+        if (resident[r] == order[i]) begin
+          hit = 1;
+        end
+      end
+      if (!hit) begin
+        used = 0;
+        foreach (resident[r]) begin
+          used += cache_words(tables[resident[r]]);
+        end
+        while (used + cache_words(tables[order[i]]) > 4) begin
+          used -= cache_words(tables[resident[0]]);
+          void'(resident.pop_front());
+        end
+        resident.push_back(order[i]);
+      end
+      bursts = burst_log.size();
+      for (int s = 0; s < SLICES; s++) begin
+        send(keys[s][order[i]]);
+        hits_expected[s] += longint'(hit);
+        misses_expected[s] += longint'(!hit);
+      end
+      drain();
+      for (int s = 0; s < SLICES; s++) begin
+        expect_fetches($sformatf("ring packing step %0d, slice %0d", i, s), keys[s][order[i]], bursts, hit ? 0 : 1);
+      end
+    end
+    check_counter_delta(hits_expected, misses_expected);
+  endtask
+
+  // FULL MISS-MERGE TABLE
+  // Every slice gets eight new rows in eight sets, four lookups each, while the memory holds all
+  // fills. Every entry then takes a full waiter list, nothing parks, and every lookup is a miss.
+  task automatic full_table();
+    logic [31:0] keys [SLICES][ENTRIES];
+    longint hits_expected [SLICES];
+    longint misses_expected [SLICES];
+    int bursts;
+    int answers;
+    int accepts;
+    for (int s = 0; s < SLICES; s++) begin
+      find_keys(3, s, ENTRIES);
+      foreach (found_keys[k]) begin
+        keys[s][k] = found_keys[k];
+      end
+      hits_expected[s] = 0;
+      misses_expected[s] = ENTRIES * WAITERS;
+    end
+    snapshot_counters();
+    bursts = burst_log.size();
+    answers = answer_log.size();
+    accepts = accept_log.size();
+
+    u_memory.hold_data = 1;
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        for (int i = 0; i < WAITERS; i++) begin
+          send(keys[s][k], i % 2);
+        end
+      end
+    end
+    wait_cycles(300);
+    if (accept_log.size() - accepts != SLICES * ENTRIES * WAITERS || answer_log.size() != answers) begin
+      fail($sformatf("full table: %0d lookups taken and %0d answered with all fills held, expected %0d and 0",
+                     accept_log.size() - accepts, answer_log.size() - answers, SLICES * ENTRIES * WAITERS));
+    end
+    u_memory.hold_data = 0;
+    drain();
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        expect_answers("full table", keys[s][k], answers, WAITERS, 0);
+        expect_fetches("full table", keys[s][k], bursts, 1);
+      end
+    end
+    check_counter_delta(hits_expected, misses_expected);
+  endtask
+
   // HOT ROW, WAITERS AND SET CONFLICTS
   task automatic test_hot_row();
     logic [31:0] hot_hits [$];
@@ -2262,6 +2428,10 @@ module erc_tb;
     end
     drain();
     check_counters();
+
+    // set packing and a full miss-merge table in every slice
+    ring_packing();
+    full_table();
 
     // install with four waiters among streaming hits
     snapshot_counters();
@@ -3035,6 +3205,7 @@ module erc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace = $test$plusargs("trace");
+    cycle_trace = $test$plusargs("cycle_trace");
     void'($value$plusargs("period_ns=%f", period_ns));
     random_state = mix64(64'(seed) ^ 64'h5EED);
     u_memory.random_state = mix64(64'(seed) ^ 64'hFAB1);

@@ -9,6 +9,7 @@ STEPS = [
     ("reference model", ["check-model"]),
     ("unit benches", ["unit"]),
     ("four-state simulation", ["four-state"]),
+    ("equivalence to the frozen RTL", ["equiv"]),
     ("top bench, goals, coverage and mutants", ["bench-top"]),
     ("slice bench", ["bench-slice"]),
     ("slice flow through placement", ["flow-ci"]),
