@@ -51,6 +51,7 @@ early-top: synth-top
 # Both levels to GDS, the sign-off runs of the slice and then the top, and the project's own checks
 # on the final views.
 .PHONY: signoff signoff-slice signoff-top flat-timing check-plan-final check-figures check-figures-fault
+.PHONY: scan-shift-slice scan-shift-top scan-shift-fault
 signoff-slice: final-slice
 	$(SIGNOFF) run signoff/erc_slice.toml -j $(THREADS) --out build/signoff/erc_slice
 
@@ -64,6 +65,16 @@ check-plan-final: final-top
 	$(MAKE) check-plan-slice PLAN_DB=$(FLOW_SLICE_BUILD)/7_routed.odb
 	$(MAKE) check-plan-top PLAN_DB=$(FLOW_TOP_BUILD)/7_routed.odb
 
+scan-shift-slice: final-slice
+	tests/scan/run.sh slice
+
+scan-shift-top: final-top
+	tests/scan/run.sh top
+
+# Two scan inputs of the slice are swapped in a copy of its netlist.
+scan-shift-fault: final-slice
+	! tests/scan/run.sh --fault=swap slice
+
 check-figures: signoff-top
 	$(PYTHON) tests/figures/check_figures.py
 
@@ -71,7 +82,7 @@ check-figures: signoff-top
 check-figures-fault:
 	! $(PYTHON) tests/figures/check_figures.py --slice tests/cases/figures_slice_over.json --top tests/cases/figures_top.json
 
-signoff: signoff-top flat-timing check-plan-final four-state check-figures
+signoff: signoff-top flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top
 
 # LANDING CHECKS
 test: check-model unit
