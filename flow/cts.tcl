@@ -128,7 +128,7 @@ foreach entry $sram_pins {
 set match_report {}
 if {[info exists clock_match]} {
   lassign $clock_match follower leader tolerance
-  for {set step 0} {$step < 16} {incr step} {
+  for {set step 0} {$step < 64} {incr step} {
     set leader_mean [mean_clock_arrival $leader $clock_tap_corner]
     set follower_mean [mean_clock_arrival $follower $clock_tap_corner]
     if {$follower_mean >= $leader_mean - $tolerance / 2} break

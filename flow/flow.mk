@@ -94,7 +94,7 @@ $(FLOW_STAMPS)/cts-slice: FORCE
 	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/cts.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/route-slice: FORCE
-	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/route.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/final-slice: FORCE
 	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/final.tcl flow/timing_view.tcl flow/gds.py,THREADS=$(THREADS))
@@ -170,7 +170,7 @@ $(FLOW_STAMPS)/cts-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/cts.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/route-top: FORCE
-	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/route.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/final-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/final.tcl flow/gds.py,THREADS=$(THREADS))

@@ -1,6 +1,7 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 source $flow_dir/$design/settings.tcl
 source $flow_dir/$design/backend.tcl
+source $flow_dir/$design/routing.tcl
 
 open_stage $out_dir/5_cts.odb
 check_macros
@@ -9,11 +10,26 @@ read_constraints $::env(SDC)
 set_parasitic_estimates
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# CLOCK WIRE RULES
+# The tree builder gives its upper clock nets double spacing. With the rule the global router keeps
+# dropping it net by net in rounds of overflow passes, which ran for over 20 minutes on the slice, so
+# every clock net is routed on default rules.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr ndr_nets
+}
+puts "clock wire rules: removed from $ndr_nets nets"
+
 # GLOBAL ROUTE
 dict for {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $report_dir/congestion.rpt -verbose
+# A trial on the slice left 902 overflowed gcell edges of 653,000 in demand, most of them at pins in
+# gcells with no capacity beside the SRAM pin edges. They are left to the detailed router, which must
+# end clean.
+global_route -congestion_report_file $report_dir/congestion.rpt -congestion_iterations 3 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_stage_timing global_route
 
@@ -26,7 +42,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
-global_route -congestion_report_file $report_dir/congestion_repaired.rpt -verbose
+global_route -congestion_report_file $report_dir/congestion_repaired.rpt -congestion_iterations 3 -allow_congestion -verbose
 estimate_parasitics -global_routing
 global_connect
 check_supplies 0
