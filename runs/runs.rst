@@ -2,10 +2,10 @@
 Runs
 ====
 
-Every figure here is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks, 35 ps setup
-uncertainty and 5% derates, as the flow reports it after the named stage. No run has reached global
-routing yet, so overflow and DRC counts do not exist for any of them. Hold figures before the clock
-tree are not meaningful and are not listed.
+Every figure here is at the slow corner (SS, 0.63 V, 100 C) with 35 ps setup uncertainty and 5%
+derates, as the flow reports it after the named stage. Clocks are ideal up to detailed placement and
+propagated from the clock tree on. Hold figures before the clock tree are not meaningful and are not
+listed; after it, hold is read with the slow and fast corners loaded.
 
 .. list-table::
    :header-rows: 1
@@ -59,11 +59,45 @@ tree are not meaningful and are not listed.
      - 0
      - none yet
      - 23,386 cells, die 1,145.2 x 229.2 um
+   * - r06
+     - erc_slice
+     - 6
+     - detailed placement, scan stitched
+     - +50.0
+     - 0
+     - none yet
+     - 14,711 um2 with SRAMs, 56% of the core
+   * - r07
+     - erc_slice
+     - 6
+     - clock tree, repaired
+     - +30.3 (hold +7.1)
+     - 0
+     - none yet
+     - 47,807 cells, 7,693 hold buffers
+   * - r08
+     - erc_slice
+     - 6
+     - global route, repaired; detailed route running
+     - +5.1
+     - 0
+     - 908 overflowed gcell edges at global route
+     - 1,605 more hold buffers
+   * - r09
+     - erc_top
+     - 6
+     - clock tree on stand-in slice views
+     - -265.9
+     - -78,554
+     - none yet
+     - 338 delay buffers, clk mean about 1.3 ns
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
-written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. The pictures are made by
+written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
+flow of commit ``64d69d7``, r08 on ``3c87550``, and r09 on ``3c87550`` in a scratch build with slice
+views written from the r07 database. Their RTL is the frozen RTL of commit ``1b6e82f``. The pictures are made by
 ``make pictures`` (``flow/picture.py``).
 
 Records: ``r01_r02_first_synthesis.rst`` (cell counts and the choice of ``LANES``),
-``r03_top_first_placement.rst``, ``r04_r05_placement.rst``. Pictures: ``erc_slice_placed.png`` and
-``erc_top_placed.png`` (r04 and r05).
+``r03_top_first_placement.rst``, ``r04_r05_placement.rst``, ``r06_r09_back_end.rst``. Pictures:
+``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07).
