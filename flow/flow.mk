@@ -203,6 +203,12 @@ $(FLOW_TOP_BUILD)/erc_top.gds: $(FLOW_TOP_BUILD)/7_routed.odb $(FLOW_STAMPS)/fin
 	$(call openroad_stage,flow/final.tcl,$(FLOW_TOP_BUILD),final,$(FLOW_TOP_SDC),,$(FLOW_SLICE_LEF),$(FLOW_SLICE_SLOW),,slow)
 	$(call klayout_stream,erc_top,$(FLOW_TOP_BUILD),--lef $(FLOW_SLICE_LEF) --gds $(FLOW_SLICE_BUILD)/erc_slice.gds)
 
+# Bump positions for the top's IR drop, committed as signoff/erc_top.power.toml.
+.PHONY: bumps-top
+bumps-top: $(FLOW_TOP_BUILD)/2_pdn.odb
+	DESIGN=erc_top OUT_DIR=$(FLOW_TOP_BUILD) EXTRA_LEFS= EXTRA_LIBS=$(FLOW_SLICE_SLOW) BUMPS_TOML=signoff/erc_top.power.toml \
+	  $(OPENROAD) -no_init -no_splash -exit flow/bumps.tcl
+
 .PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top cts-top route-top final-top
 synth-top: $(FLOW_TOP_BUILD)/synth.v
 floorplan-top: $(FLOW_TOP_BUILD)/1_floorplan.odb

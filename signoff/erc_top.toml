@@ -1,4 +1,4 @@
-include = "signoff/erc_top.limits.toml"
+include = ["signoff/erc_top.limits.toml", "signoff/erc_top.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "ctrl_clk"]]
 
