@@ -147,3 +147,36 @@ Pins
      - None.
 
 Signals use layers up to M7. M8 and M9 carry the block's power grid.
+
+Scan chains
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Index
+     - Clock
+     - Chain
+   * - 0, 1
+     - ``clk``
+     - The top's own registers, about 3,670 flops each.
+   * - 2
+     - ``ctrl_clk``
+     - The AXI4-Lite subordinate and its reset synchronizer, about 100 flops.
+   * - 3 + 4s + k
+     - ``clk``
+     - Chain k of slice s (k = 0 to 3), 2,120 flops each.
+
+The flops are ``SDFH`` cells, which have only an inverted output, so a chain of odd length returns
+its pattern inverted. In shift, ``scan_en`` and ``test_mode`` are high and both resets are held
+inactive. The chain lengths of a build are listed in ``reports/scan_chains.txt`` of each level's
+build folder.
+
+Hand-off views
+==============
+
+``make final-slice`` and ``make final-top`` write each level's netlist, DEF, LEF abstract, SPEF, SDC
+and GDS into its build folder, and for the slice a Liberty view at the slow, typical and fast
+corners. Each view is written in its own session with one corner loaded, and without a driving cell
+on the clock port.
