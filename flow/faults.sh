@@ -75,7 +75,7 @@ case=$root/supply
 mkdir -p $case
 edit_db $slice/2_pdn.odb $case/2_pdn.odb '
 foreach inst [$block getInsts] {
-  if {[string match DFF* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
     [$inst findITerm VDD] disconnect
     puts "disconnected [$inst getName]/VDD"
     break
