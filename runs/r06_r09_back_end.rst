@@ -96,4 +96,10 @@ mean arrival came to about 1.3 ns, and ``ctrl_clk`` could not follow it with 16 
 The delay buffers were placed below the top's clock gates, so a gate's clock pin arrives about
 430 ps before the registers that drive its enable. The top's tree needs the balancing delay above
 its clock gates, or the slices' clock pins taken off the tree and fed from a trunk of their own as
-the SRAMs are in the slice. This is open.
+the SRAMs are in the slice.
+
+A second trial built the tree with ``-no_insertion_delay`` and meant to delay the registers' branch
+at its root until it met the slices' registers. With that option the builder puts the slices, the
+clock gates and the registers on one tree of 1,637 sinks, so there is no registers' branch to delay,
+and 64 root buffers moved the slices as much as the registers. The script was withdrawn. The top's
+clock tree is open.
