@@ -77,6 +77,16 @@ straps and halos block. The flow now uses the lighter adjustments, routes clock 
 and leaves this overflow to the detailed router. Setup read -6.9 ps at global route and +5.1 ps after
 repair, which added 1,605 hold buffers. The detailed route result is in ``runs.rst``.
 
+r10: top placement with scan flops
+==================================
+
+The top was placed with scan flops and its three chains in a scratch build, on slice views written
+from the r06 database (no clock tree inside). The first try missed by 271.6 ps from ``scan_in[34]``
+to slice 7, because the scan ports had half a period in function mode and slice 7's chains cross the
+die. They now get 100 ps, and the placed top reads -23.5 ps (TNS -41.0 ps), within the 59 ps that
+is 5% of the period. The worst path runs from slice 7 to ``scan_out[34]``, a path that carries
+nothing in function mode. The run is listed as r10 in ``runs.rst``; it ran before r09.
+
 r09: top clock tree on stand-in slice views
 ===========================================
 

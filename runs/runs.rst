@@ -83,6 +83,14 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - 0
      - 908 overflowed gcell edges at global route
      - 1,605 more hold buffers
+   * - r10
+     - erc_top
+     - 6
+     - detailed placement, scan stitched
+     - -23.5
+     - -41.0
+     - none yet
+     - chains 3,670, 3,670 and 101 flops
    * - r09
      - erc_top
      - 6
@@ -95,7 +103,8 @@ listed; after it, hold is read with the slow and fast corners loaded.
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
 flow of commit ``64d69d7``, r08 on ``3c87550``, and r09 on ``3c87550`` in a scratch build with slice
-views written from the r07 database. Their RTL is the frozen RTL of commit ``1b6e82f``. The pictures are made by
+views written from the r07 database. r10 ran on the flow of ``64d69d7`` with the top's SDC of
+``3c87550``, in the same scratch build, with slice views written from the r06 database. Their RTL is the frozen RTL of commit ``1b6e82f``. The pictures are made by
 ``make pictures`` (``flow/picture.py``).
 
 Records: ``r01_r02_first_synthesis.rst`` (cell counts and the choice of ``LANES``),
