@@ -75,7 +75,9 @@ Of the 731 overflowed gcells, 515 have no capacity at all. They cluster beside t
 (the tag array's west edge and the north data banks' east edges), where pins sit in gcells that the
 straps and halos block. The flow now uses the lighter adjustments, routes clock nets on default rules
 and leaves this overflow to the detailed router. Setup read -6.9 ps at global route and +5.1 ps after
-repair, which added 1,605 hold buffers. The detailed route result is in ``runs.rst``.
+repair, which added 1,605 hold buffers. Detailed routing counted 19,886 violations after its first
+pass, then 7,165, 6,357 and 3,479 after three more iterations of about 15 minutes each, and was
+stopped there unfinished. It has not been judged whether the rest converges.
 
 r10: top placement with scan flops
 ==================================

@@ -78,10 +78,10 @@ listed; after it, hold is read with the slow and fast corners loaded.
    * - r08
      - erc_slice
      - 6
-     - global route, repaired; detailed route running
+     - global route, repaired; detailed route stopped
      - +5.1
      - 0
-     - 908 overflowed gcell edges at global route
+     - 908 overflowed gcell edges; 3,479 DRC after 4 iterations
      - 1,605 more hold buffers
    * - r10
      - erc_top
