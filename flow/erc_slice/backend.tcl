@@ -11,7 +11,3 @@ set sram_buffer_ps 25.0
 set sram_lead_tolerance 15.0
 set hold_margin 10.0
 
-# ROUTING
-set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2}
-set route_end_iteration 64
-

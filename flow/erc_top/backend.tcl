@@ -15,7 +15,3 @@ set hold_margin 10.0
 set clock_match {ctrl_clk clk 30.0}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 
-# ROUTING
-set route_adjustments {M2 0.5 M3 0.4 M4 0.3 M5 0.2 M6 0.2 M7 0.2}
-set route_end_iteration 64
-
