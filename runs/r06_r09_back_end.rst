@@ -87,7 +87,8 @@ from the r06 database (no clock tree inside). The first try missed by 271.6 ps f
 to slice 7, because the scan ports had half a period in function mode and slice 7's chains cross the
 die. They now get 100 ps, and the placed top reads -23.5 ps (TNS -41.0 ps), within the 59 ps that
 is 5% of the period. The worst path runs from slice 7 to ``scan_out[34]``, a path that carries
-nothing in function mode. The run is listed as r10 in ``runs.rst``; it ran before r09.
+nothing in function mode. The run is listed as r10 in ``runs.rst``; it ran before r09. Picture:
+``erc_top_placed_scan.png``.
 
 r09: top clock tree on stand-in slice views
 ===========================================

@@ -109,4 +109,4 @@ views written from the r07 database. r10 ran on the flow of ``64d69d7`` with the
 
 Records: ``r01_r02_first_synthesis.rst`` (cell counts and the choice of ``LANES``),
 ``r03_top_first_placement.rst``, ``r04_r05_placement.rst``, ``r06_r09_back_end.rst``. Pictures:
-``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07).
+``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10).
