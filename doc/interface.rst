@@ -401,7 +401,10 @@ first. Element ``j*LANES + i`` is in lane i of beat j.
      - not defined
 
 ``tag`` and ``port`` are valid on every beat. At six lanes four of the eight row formats end in a
-partial beat.
+partial beat. While ``rsps_valid`` is low the channel's payload keeps its last value, so a consumer's
+wires into the pooling adders do not toggle between rows. This holds in reset too, except that the
+edge before a reset and the reset's first edge can still load a beat, and the payload is not defined
+until the third edge after power-on.
 
 .. list-table::
    :header-rows: 1

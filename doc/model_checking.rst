@@ -354,7 +354,13 @@ keys whose hashes agree in bits 10:0 (one slice, one set), from tables whose row
    cycles, and after the write only waiters are issued until the entry is freed. No lookup other than a
    waiter ever sees an entry in INSTALLING or REPLAY. The message model reaches those states in any
    order and also passes with merges allowed in REPLAY, since such a waiter is still replayed before the
-   entry is freed. We keep the specification's rule.
+   entry is freed. We keep the specification's rule. An error row, however, is dropped without an S0
+   cycle, so a lookup can reach S1 with its entry in REPLAY. A merge there would get an error beat
+   instead of a second read, or be lost in the cycle that issues the last waiter, because the entry is
+   freed at that edge.
+   Bench: let one lookup of B allocate and B's fill return with SLVERR, and send a second lookup of B at
+   each of twenty offsets around the fill's return. Up to the drop it merges and gets an error beat.
+   From then on it parks, B is read again and the lookup gets the row.
 
 9. With one busy entry per set and one set, at most one row is ever in the pipeline model's fill buffer,
    so the fill credits never run out there. The credit stall is left to the bench.

@@ -317,6 +317,8 @@ module erc_tb;
   string candidate_why [SLICES][4];
   bit rsp_stalled [SLICES];
   logic [RSP_DATA_W+LANES+12-1:0] rsp_held [SLICES];
+  logic [RSP_DATA_W+LANES+12-1:0] rsp_before [SLICES];
+  bit reset_began_before = 0;              // the last edge was the first of a clk reset
   longint row_first_cycle [SLICES];
 
   // MEASUREMENT
@@ -387,6 +389,7 @@ module erc_tb;
       row_candidates[s] = 0;
       rsp_stalled[s] = 0;
       rsp_held[s] = '0;
+      rsp_before[s] = '0;
       counted_lookups[s] = 0;
       uncertain_lookups[s] = 0;
       channel_beats[s] = 0;
@@ -791,6 +794,7 @@ module erc_tb;
 
   always @(posedge clk) begin
     bit clk_in_reset;
+    bit reset_begins;
     bit checking;
     logic [RSP_DATA_W+LANES+12-1:0] beat_now;
     int tag;
@@ -808,6 +812,20 @@ module erc_tb;
     end
     checking = cycle >= 2;
     rst_samples <= {rst_samples[0], rst_n};
+
+    // RESPONSE PAYLOAD WITH VALID LOW
+    // The response register loads only with a beat, so the payload holds while valid is low, in reset
+    // too. The edge before a reset and its first edge can still load a beat that the reset gate hides.
+    // The synchronizers start unknown, so the power-on reset can take until edge 2 to begin.
+    reset_begins = clk_in_reset && !clk_was_in_reset;
+    for (int s = 0; s < SLICES; s++) begin
+      beat_now = {rsp_data[s], rsp_keep[s], rsp_tag[s], rsp_port[s], rsp_last[s], rsp_err[s], 1'b0};
+      if (cycle >= 4 && !reset_begins && !reset_began_before && !rsp_valid[s] && beat_now != rsp_before[s]) begin
+        fail($sformatf("channel %0d changed its payload while valid was low", s));
+      end
+      rsp_before[s] = beat_now;
+    end
+    reset_began_before = reset_begins;
 
     // HANDSHAKES IN RESET
     if (checking && clk_in_reset) begin
@@ -1869,7 +1887,7 @@ module erc_tb;
   endfunction
 
   // PROTOCOL CASES
-  // Directed forms of the miss-merge counterexamples found by model checking, all in one slice.
+  // Directed forms of the miss-merge findings of model checking, case n for finding n, all in one slice.
   // Keys A and B share the slice and a set, and their rows (two and three words) never fit in the
   // set together.
   int protocol_slice = 2;
@@ -2029,6 +2047,9 @@ module erc_tb;
     int accepts;
     int waited;
     int position;
+    int rows;
+    int merged;
+    int reread;
     longint beats;
     string label;
     slice = protocol_slice;
@@ -2280,19 +2301,65 @@ module erc_tb;
     for (int i = 1; i < order.size(); i++) begin
       expect_answers("case 7", order[i], answers, 1, 0);
     end
+
+    // case 8: a second lookup of an error row's own key, sent at each offset around the release of
+    // the fill. Before the row is dropped it merges and gets an error beat. From the drop on it
+    // parks and reads the row again, and the second read is answered without an error.
+    merged = 0;
+    reread = 0;
+    for (int offset = -6; offset < 14; offset++) begin
+      label = $sformatf("case 8 at offset %0d", offset);
+      find_keys(1, slice, 1);
+      b = found_keys[0];
+      bursts = burst_log.size();
+      answers = answer_log.size();
+      u_memory.row_hold[key_row(b)] = 1;
+      u_memory.row_error[key_row(b)] = 1;
+      send(b, 0);
+      wait_cycles(30);
+      for (int i = -8; i < 40; i++) begin
+        if (i == 0) begin
+          u_memory.row_hold.delete(key_row(b));
+        end
+        if (i == offset) begin
+          send(b, 1);
+        end
+        if (fill_cycle(b, bursts) >= 0) begin
+          u_memory.row_error.delete(key_row(b));
+        end
+        wait_cycles(1);
+      end
+      drain(2000);
+      u_memory.row_error.delete(key_row(b));
+      rows = answer_count(b, 0, answers) != 0 ? 1 : 0;
+      expect_answers(label, b, answers, rows, 2 - rows);
+      expect_fetches(label, b, bursts, 1 + rows);
+      if (rows == 0 && reread != 0) begin
+        fail($sformatf("%s: error beat, though a lookup at an earlier offset read the row again", label));
+      end
+      merged += int'(rows == 0);
+      reread += rows;
+    end
+    $display("case 8: %0d offsets merged, %0d read the row again", merged, reread);
+    if (merged == 0 || reread == 0) begin
+      fail($sformatf("case 8: %0d offsets merged and %0d read the row again, expected some of each", merged, reread));
+    end
   endtask
 
   // RING PACKING
   // A new set in every slice takes rows of one to four words in a fixed order. Rows leave a set
   // only from its oldest end, so a queue of the set's rows, oldest first, predicts every hit.
+  // In the last seven steps key 7 evicts ways 0 and 2 while way 1 survives. A survivor age that
+  // leaves out an evicted way ties with the new row, and key 0 then evicts key 7 instead of taking
+  // the free word.
   function automatic int cache_words(input int table_id);
     return int'(shadow_descriptor[table_id].length) + 1;
   endfunction
 
   task automatic ring_packing();
     int tables [10] = '{3, 3, 1, 3, 3, 3, 3, 1, 4, 5};
-    int order [34] = '{0, 1, 2, 3, 4, 5, 3, 6, 6, 7, 5, 6, 7, 4, 8, 2, 9, 9, 0, 1, 3, 4, 0, 1, 3, 4, 2, 3, 4, 2,
-                       8, 4, 2, 8};
+    int order [41] = '{0, 1, 2, 3, 4, 5, 3, 6, 6, 7, 5, 6, 7, 4, 8, 2, 9, 9, 0, 1, 3, 4, 0, 1, 3, 4, 2, 3, 4, 2,
+                       8, 4, 2, 8, 0, 1, 2, 3, 7, 0, 7};
     logic [31:0] keys [SLICES][10];
     int resident [$];
     int used;
