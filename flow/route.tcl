@@ -44,7 +44,10 @@ repair_design
 repair_timing -setup -setup_margin 0
 unset_case_analysis [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+# Delay cells are free for hold repair only, where the design lists them.
+if {[info exists hold_cells]} { unset_dont_use $hold_cells }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30
+if {[info exists hold_cells]} { set_dont_use $hold_cells }
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -43,12 +43,12 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
 
-# Scan ports carry nothing in function mode; slice 7's chains cross the die, so they get 100 ps.
+# Scan ports carry nothing in function mode, so they take no time outside; slice 7's chains cross the die.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.1]
-output_ns = [0.0, 0.1]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
 
 # Shift mode: every port gets 2 ns of the 10 ns shift period.
 [[timing.port]]

@@ -13,6 +13,11 @@ set sram_lead_tolerance 15.0
 # sign-off's own 8 ps hold uncertainty is already in the SDC; 10 ps put a buffer on nearly every
 # shift path between neighbours on one leaf net (clock to QN 25.8 ps against 26 ps needed).
 set hold_margin 5.0
+# Delay cells for hold repair. Each input port needs about 110 ps at the fast corner (5% derates on
+# 1.08 ns of insertion). r21 put 1,507 BUFx2 hold buffers (17 to 20 ps each at FF) between x 560 and
+# 600 um of the south strip, which with the skid filled 80 to 98% of the rows there, and global routing
+# overflowed on 2,565 edges in that area. HB4xp67 gives 40 to 50 ps for 1.4 times BUFx2's area.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ctrl_clk meets clk's insertion at the register bus within 30 ps
 set clock_match {ctrl_clk clk 30.0}

@@ -36,5 +36,8 @@ set upper_pitch 21.6
 
 # PLACEMENT
 set signal_layers M2-M7
-set place_density 0.55
+# The top's cells take about 13% of the area outside the slices. At 0.55 the fill router and its
+# buffers packed the south strip between x 550 and 625 um to 83-87% after the tree (r20), and global
+# routing overflowed there.
+set place_density 0.35
 set tap_distance 25
