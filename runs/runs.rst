@@ -175,11 +175,27 @@ listed; after it, hold is read with the slow and fast corners loaded.
    * - r20
      - erc_top
      - 6
-     - clock tree on r18's slice views; routing started
-     - -198.2 after the tree, -56.1 after repair
-     - -659.0
-     - none yet
+     - clock tree on r18's slice views; first global route, then cut by the session's end
+     - -198.2 after the tree, -56.1 after repair; -503.5 at global route
+     - -659.0; -25,187.4 at global route
+     - overflow 32,169
      - registers and slices at 1,166.1 ps within 23.4 ps; ctrl_clk 1,082.6 against 1,080.7 ps
+   * - r21
+     - erc_top
+     - 6
+     - placement at density 0.35, tree, first global route; stopped
+     - -91.2 after the tree; -234.1 at global route
+     - -1,094.5; -54,163.1 at global route
+     - overflow 3,252
+     - registers and slices at 1,159.1 ps within 17.6 ps
+   * - r22
+     - erc_top
+     - 6
+     - r21's placement, tree with delay cells for hold, global route; routing
+     - -93.5 after the tree; -258.4 at global route
+     - -1,094.6; -7,138.2 at global route
+     - overflow 357
+     - 34,767 cells after the tree (taps not counted), 1,684 of them hold cells
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -196,6 +212,8 @@ r15 ran on the flow of commit ``1a12599`` (which adds its record), in a scratch 
 settings that its record names added to the slice's ``backend.tcl`` there. r16 to r19 are recorded
 in ``r16_r19_back_end.rst``: r16 ran on the flow of commit ``01f3fc6``; r17 routed r16's tree on the flow
 of ``a799499`` and took the listing and fill stage, views and GDS from ``62055c5``; r18 ran on
-``0bc118a``, r19 on ``0bc118a`` with r17's slice views, and r20 on ``75ddb9a`` with r18's. Pictures:
+``0bc118a``, r19 on ``0bc118a`` with r17's slice views, and r20 on ``75ddb9a`` with r18's.
+r20 to r22 are recorded in ``r20_r22_top.rst``; r21 ran on the flow of commit ``1faf9ea`` without
+the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
