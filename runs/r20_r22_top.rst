@@ -78,6 +78,14 @@ the spread of the two registers' clocks. The next paths (about -110 ps) run from
 registers into ``u_control``, from the lookup skids into the routers, and from the R skid into the
 AR address registers.
 
+The tree itself balances each region's mean to its slice within 17.6 ps, but not every register.
+Read again on r22's tree-stage database with placement estimates (slow corner), 6,765 of the top's
+7,441 registers arrive between 1,125 and 1,175 ps; the tails run from 1,040.3 ps
+(``g_strip[5].u_south_strip/miss_credit``) to 1,276.5 ps (``g_strip[5].u_south_strip/fill_valid``),
+and 153 registers of ``u_control``'s descriptor table and 20 of the fill router's ``fill_data``
+arrive after 1,200 ps. Sign-off holds the port registers to 58.8 ps of the mean (5% of the
+period), so these tails are the next thing to mend in the top's tree.
+
 After the tree, the first hold repair left 350 endpoints at -24.5 ps, all on ``SE`` pins behind
 ``scan_en``. Sign-off holds ``scan_en`` constant in both modes, so these paths are not timed there;
 the flow frees ``scan_en`` only to repair the shift paths.
