@@ -126,3 +126,42 @@ the flow frees ``scan_en`` only to repair the shift paths.
      - -25,187.4
      - -54,163.1
      - -7,138.2
+
+r22: detailed routing
+---------------------
+
+The repair after the first global route took 1 h 45 min, most of it in the setup and hold repairs on
+global-route parasitics, and left -251.2 ps of setup (total -14,786.9 ps) and -59.3 ps of hold
+(``u_read_manager/m_axi_araddr[32]``); the second global route had 441 overflow. The detailed router
+then came down as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Iteration
+     - Violations
+     - Elapsed
+   * - 0
+     - 33,585
+     - 38 min
+   * - 1
+     - 4,681
+     - 38 min
+   * - 2
+     - 2,977
+     - 12 min
+   * - 3
+     - 412
+     - 7 min
+   * - 4
+     - 169
+     - 3 min
+   * - 5 to 10
+     - 142 to 93
+     - 2 to 4 min each
+
+After iteration 1 the violations lay in the south strip between x 350 and 800 um and in the north
+strip between x 250 and 450 um, where the strips' cells are densest (M3 spacing, end-of-line
+keep-outs on M2 to M4, shorts on M2 and M3). The run was still routing when this record was written;
+its router stops at iteration 20.
