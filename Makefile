@@ -93,6 +93,7 @@ ci:
 
 # LAYOUT PICTURES FOR runs/
 .PHONY: pictures
-pictures: place-top
+pictures: place-top eco-top
 	DB=$(FLOW_SLICE_BUILD)/4_placed.odb PNG=runs/erc_slice_placed.png WIDTH=520 $(OPENROAD) -python -no_init flow/picture.py
 	DB=$(FLOW_TOP_BUILD)/4_placed.odb PNG=runs/erc_top_placed.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py
+	DB=$(FLOW_TOP_BUILD)/8_eco.odb PNG=runs/erc_top_routed_r22.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py

@@ -261,7 +261,7 @@ AXI4-Lite subordinate
      - in
      - 12
      - ``ctrl_clk``
-     - AWADDR, byte address.
+     - AWADDR, byte address. Bits 1:0 are not read, since every register is one 32-bit word.
    * - ``s_axil_wvalid``
      - in
      - 1
@@ -311,7 +311,7 @@ AXI4-Lite subordinate
      - in
      - 12
      - ``ctrl_clk``
-     - ARADDR, byte address.
+     - ARADDR, byte address. Bits 1:0 are not read.
    * - ``s_axil_rvalid``
      - out
      - 1

@@ -1,4 +1,4 @@
-"""Draws a placed database as a PNG: macros, standard cells coloured by their top module, pins."""
+"""Draws a placed or routed database as a PNG: macros, standard cells coloured by their top module, pins."""
 import os
 import struct
 
@@ -39,7 +39,7 @@ def colour_of(instance):
     master = instance.getMaster()
     if master.isBlock():
         return COLOURS["macro"]
-    if "TAPCELL" in master.getName():
+    if "TAPCELL" in master.getName() or master.getName().startswith("FILLER"):
         return COLOURS["tap"]
     name = instance.getName()
     if ".u_lane" in name or "g_lane" in name:

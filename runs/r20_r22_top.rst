@@ -163,5 +163,11 @@ then came down as follows:
 
 After iteration 1 the violations lay in the south strip between x 350 and 800 um and in the north
 strip between x 250 and 450 um, where the strips' cells are densest (M3 spacing, end-of-line
-keep-outs on M2 to M4, shorts on M2 and M3). The run was still routing when this record was written;
-its router stops at iteration 20.
+keep-outs on M2 to M4, shorts on M2 and M3). Iterations 11 to 20 took it from 27 to 1. The router
+ran 2 h 17 min, the whole route stage 4 h 12 min (15,106 s on 8 threads). The one violation left is an
+M3 spacing between VSS and ``u_fill_router/u_read_skid/net21276`` at (584.7, 2.7) um, which the
+listing and fill stage names and does not mend.
+
+On extracted wires (``flow/final.tcl``) the top reads -207.7 ps of setup, -8,908.8 ps in total, and
+358 slew violations. It has 35,968 cells, 5.0% of them SLVT. Views and GDS were written, and the
+project's plan check passed on the filled database.

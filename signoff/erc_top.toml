@@ -43,6 +43,19 @@ from = ["rst_n", "ctrl_rst_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+         "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "m_axi_arsize[0]", "m_axi_arsize[1]", "m_axi_arsize[2]", "m_axi_arburst[0]", "m_axi_arburst[1]",
+         "s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "fixed AXI fields (doc/interface.rst): 32-byte aligned reads of one to three beats, ARSIZE 5, INCR bursts, responses always OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the read manager counts beats itself, and the registers are 32-bit words, so the byte offset is not read (doc/interface.rst)"
+
 # Scan ports carry nothing in function mode, so they take no time outside; slice 7's chains cross the die.
 [[timing.port]]
 name = "scan_*"

@@ -14,6 +14,8 @@ LIBERTY_GROUPS = ("AO", "INVBUF", "OA", "SIMPLE")
 
 # Cells with their own simulation models
 OWN_MODELS = {"ICGx1_ASAP7_75t_R", "fakeram_256x128"}
+# Timing repair may swap the clock gate to another threshold voltage; those share the R model.
+ICG_VARIANTS = {"ICGx1_ASAP7_75t_L", "ICGx1_ASAP7_75t_SL"}
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d+'[bBhHdD][0-9a-fA-FxXzZ_]+)|(\d+)|(\S)")
 REPORT_LINE = re.compile(r"^chain\s+(\d+)\s+clock\s+(\S+)\s+(\d+)\s+flops\s+(?:\d+\s+leaf\s+nets\s+)?from\s+(\S+)\s+to\s+(\S+)\s*$")
@@ -238,7 +240,7 @@ def build_cells(netlists, out_dir):
             defined.add(module.name)
             for instance in module.instances:
                 used.setdefault(instance.cell, set()).update(instance.pins)
-    wanted = set(used) - defined - OWN_MODELS
+    wanted = set(used) - defined - OWN_MODELS - ICG_VARIANTS
 
     # Only the cells in use are copied out, which also leaves out the clock gate groups
     # (statetable based) that read_liberty rejects.
@@ -284,9 +286,15 @@ def build_cells(netlists, out_dir):
     with open(os.path.join(out_dir, "cells.v"), "a") as handle:
         for name in empty:
             handle.write(f"\nmodule {name} ();\nendmodule\n")
+        for name in sorted(ICG_VARIANTS & set(used)):
+            handle.write(f"\nmodule {name} (input CLK, input ENA, input SE, output GCLK);\n"
+                         f"  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\n"
+                         f"endmodule\n")
 
     outputs = {name: pins for name, pins in found.items()}
     outputs["ICGx1_ASAP7_75t_R"] = ["GCLK"]
+    for name in ICG_VARIANTS & set(used):
+        outputs[name] = ["GCLK"]
     outputs["fakeram_256x128"] = ["rd_out"]
     with open(os.path.join(out_dir, "outputs.json"), "w") as handle:
         json.dump(outputs, handle, indent=1, sort_keys=True)
