@@ -171,3 +171,30 @@ listing and fill stage names and does not mend.
 On extracted wires (``flow/final.tcl``) the top reads -207.7 ps of setup, -8,908.8 ps in total, and
 358 slew violations. It has 35,968 cells, 5.0% of them SLVT. Views and GDS were written, and the
 project's plan check passed on the filled database.
+
+Own checks and sign-off on r22
+------------------------------
+
+- Scan shift simulation on the top's final netlist (``tests/scan/run.sh top``): passed, 35 chains,
+  3,878 shift cycles, no mismatch. It first stopped in the cell models, since timing repair had
+  swapped some clock gates to ``ICGx1_ASAP7_75t_SL``; those now share the R gate's model.
+- Plan check on ``8_eco.odb``: passed.
+- Flat timing (``flow/flat_timing.sh``, both netlists and SPEF files, one session per corner and
+  mode): slow func setup -207.7 ps, hold -18.1 ps (32 endpoints); fast func hold -50.0 ps
+  (247 endpoints); slow shift hold -13.5 ps; fast shift hold -30.9 ps. Each session took 9 to 12
+  minutes.
+- ``signoff run signoff/erc_top.toml --record``: had run about 55 minutes when this was written,
+  and the session ends before it can finish. Finished checks: lock, size, design, bench (16 of 16) and coverage pass. Equivalence,
+  RTL match, antenna and placement failed only on their pending rows, now removed. Structure listed
+  20 constant AXI outputs and 5 unread inputs that the interface defines; they are listed under
+  ``[[allow]]``, and a run of that check alone then passed. LVS found the slice's cell in the top's
+  GDS drawn differently from the slice's own GDS and traced no connections. Gate-level simulation
+  failed every test on the top's synthesized netlist from seed 2 on:
+
+  ::
+
+     %Error: erc_slice_lookup.sv:122: Assertion failed in erc_tb.dut.u_u_slice2.u_control.u_lookup: waiter replay missed in set d2
+
+  The cause has not been looked at. The checks that did not finish (gate-level runs on the final
+  netlist, DRC, power, IR drop, slack, clocks, electrical, levels and the rest) are named in
+  ``signoff/pending``.

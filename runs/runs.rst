@@ -191,11 +191,11 @@ listed; after it, hold is read with the slow and fast corners loaded.
    * - r22
      - erc_top
      - 6
-     - r21's placement, tree with delay cells for hold, global route; routing
-     - -93.5 after the tree; -258.4 at global route
-     - -1,094.6; -7,138.2 at global route
-     - overflow 357
-     - 34,767 cells after the tree (taps not counted), 1,684 of them hold cells
+     - r21's placement, tree with delay cells for hold, routing, fill, views, GDS; part of a sign-off run
+     - -93.5 after the tree; -258.4 at global route; -207.7 on extracted wires
+     - -1,094.6; -7,138.2 at global route; -8,908.8 on extracted wires
+     - overflow 357; 1 router violation left
+     - 35,968 cells routed (taps and fillers not counted), 1,684 hold cells after the tree
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
