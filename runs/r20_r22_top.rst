@@ -195,6 +195,9 @@ Own checks and sign-off on r22
 
      %Error: erc_slice_lookup.sv:122: Assertion failed in erc_tb.dut.u_u_slice2.u_control.u_lookup: waiter replay missed in set d2
 
-  The cause has not been looked at. The checks that did not finish (gate-level runs on the final
+  The cause has not been looked at. The grid and macro checks passed but for their pending rows
+  (removed). The crossing check failed: the synchronizer entry for ``rst_n`` finds it reaching each
+  slice's ``rst_n`` pin, which is no flip-flop at this level, and the shift-mode entry for the resets
+  matches no crossing. The checks that did not finish (gate-level runs on the final
   netlist, DRC, power, IR drop, slack, clocks, electrical, levels and the rest) are named in
   ``signoff/pending``.
