@@ -198,6 +198,7 @@ Own checks and sign-off on r22
   The cause has not been looked at. The grid and macro checks passed but for their pending rows
   (removed). The crossing check failed: the synchronizer entry for ``rst_n`` finds it reaching each
   slice's ``rst_n`` pin, which is no flip-flop at this level, and the shift-mode entry for the resets
-  matches no crossing. The checks that did not finish (gate-level runs on the final
+  matches no crossing. The mutant check of the top passed with no survivor listed (two mutants set
+  aside by the tool's own rule and redrawn). The checks that did not finish (gate-level runs on the final
   netlist, DRC, power, IR drop, slack, clocks, electrical, levels and the rest) are named in
   ``signoff/pending``.
