@@ -299,7 +299,7 @@ def build_cells(netlists, out_dir):
     with open(os.path.join(out_dir, "outputs.json"), "w") as handle:
         json.dump(outputs, handle, indent=1, sort_keys=True)
     print(f"cells: {len(found)} from Liberty, {len(empty)} empty ({', '.join(empty) or 'none'}), "
-          f"{len(OWN_MODELS & set(used))} own models")
+          f"{len((OWN_MODELS | ICG_VARIANTS) & set(used))} own models")
 
 
 # CHAIN TRACE
