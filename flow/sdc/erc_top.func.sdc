@@ -53,11 +53,12 @@ set_output_delay {*}$control_outside -max 940 [get_ports -filter "direction == o
 set_output_delay {*}$control_outside -min 0 [get_ports -filter "direction == output" s_axil_*]
 
 # Scan ports
-# They carry nothing in this mode and have no budget of their own, so none is taken outside. The
-# chains of slice 7 cross the whole die to the west edge (r20: -56.1 ps with 100 ps outside).
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# They carry nothing in this mode and have no budget of their own. The sign-off's sdc check rejects a
+# maximum of 0 for them ("max above 0"), so they take 10 ps outside; the chains of slice 7 cross the
+# whole die to the west edge (r20: -56.1 ps with 100 ps outside).
+set_input_delay {*}$outside -max 10 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 10 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESETS
