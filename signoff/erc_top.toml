@@ -34,14 +34,16 @@ lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", typical = "build/flow/
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ctrl_rst_n"]
+to = ["u_reset_sync.stage1_n", "u_ctrl_reset_sync.stage1_n"]
 modes = ["func"]
-reason = "raw reset pins, sampled on both edges by each domain's two-flop reset synchronizer"
+reason = "raw reset pins, sampled on both edges by each domain's two-flop reset synchronizer at the top"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "ctrl_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers so the tester drives the resets directly"
+from = ["rst_n"]
+to = ["u_slice*.rst_n"]
+modes = ["func"]
+reason = "the raw reset goes on to each slice's rst_n pin, where the slice's own two-flop synchronizer takes it (judged by the slice's crossings check, since the inside of a macro is not searched here)"
 
 [[allow]]
 what = "constant_output"
@@ -56,12 +58,13 @@ what = "unread_input"
 names = ["m_axi_rlast", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "the read manager counts beats itself, and the registers are 32-bit words, so the byte offset is not read (doc/interface.rst)"
 
-# Scan ports carry nothing in function mode, so they take no time outside; slice 7's chains cross the die.
+# Scan ports carry nothing in function mode; a maximum of 0 fails the sdc check, so they take a small
+# 10 ps outside, since slice 7's chains cross the die.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.01]
+output_ns = [0.0, 0.01]
 
 # Shift mode: every port gets 2 ns of the 10 ns shift period.
 [[timing.port]]
