@@ -116,12 +116,23 @@ module erc_slice_lookup
 
   // REPLAY CHECK
   // A waiter replay that misses would be answered as a new lookup, which the miss-merge rules
-  // never allow to happen.
+  // never allow to happen. The check waits for the first reset, because the synchronized reset
+  // and the pipeline hold power-up values for the synchronizer's first two cycles.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (rst_n && s1_valid && s1_replay && !s1_error) begin
+    if (reset_seen && rst_n && s1_valid && s1_replay && !s1_error) begin
       assert (hit) else $error("waiter replay missed in set %0h", s1_hash[SET_W-1:0]);
     end
   end
+`endif
 
   // S2 REGISTER
   always_ff @(posedge clk) begin
