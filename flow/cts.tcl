@@ -224,6 +224,38 @@ if {[info exists clock_match]} {
   }
 }
 
+# CLOCK CELLS HELD
+# Timing repair swaps cells on the clock paths to a faster threshold voltage when that gains setup. In
+# r22 the repair after global routing took the trunk's east half and a clock gate to SL, and the east
+# regions then arrived about 100 ps before the west ones. Every buffer, inverter and clock gate from a
+# clock port down to the registers and macros is therefore held as the tree left it.
+set clock_cells 0
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend pending [[$block findBTerm [get_full_name $source]] getNet]
+  }
+}
+set visited {}
+while {[llength $pending]} {
+  set net [lindex $pending end]
+  set pending [lrange $pending 0 end-1]
+  if {$net eq "NULL" || [dict exists $visited [$net getName]]} continue
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
+    $inst setDoNotTouch 1
+    incr clock_cells
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+    }
+  }
+}
+if {!$clock_cells} { error "no clock tree cell was found below the clock ports" }
+puts "clock cells held: $clock_cells"
+
 # CONSTRAINTS ON THE TREE
 # Port budgets count from the register nearest the clocks' mean arrival when the SDC is read, and the
 # balancing above delays the groups unevenly, so the SDC is read only once all of it is done: the

@@ -93,11 +93,14 @@ FLOW_SLICE_BACKEND := $(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/erc_s
 $(FLOW_STAMPS)/cts-slice: FORCE
 	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/cts.tcl flow/scan_restitch.tcl flow/clock_trunk.tcl,THREADS=$(THREADS))
 
-$(FLOW_STAMPS)/route-slice: FORCE
-	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/route.tcl,THREADS=$(THREADS))
+$(FLOW_STAMPS)/global-route-slice: FORCE
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/global_route.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/detail-route-slice: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_slice/settings.tcl flow/erc_slice/routing.tcl flow/detail_route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/eco-slice: FORCE
-	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/route_eco.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/slew_eco.tcl flow/extract.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/final-slice: FORCE
 	$(call content_stamp,$(FLOW_SLICE_BACKEND) flow/final.tcl flow/timing_view.tcl flow/gds.py,THREADS=$(THREADS))
@@ -123,12 +126,16 @@ $(FLOW_SLICE_BUILD)/4_placed.odb: $(FLOW_SLICE_BUILD)/3_place_global.odb $(FLOW_
 $(FLOW_SLICE_BUILD)/5_cts.odb: $(FLOW_SLICE_BUILD)/4_placed.odb $(FLOW_STAMPS)/cts-slice
 	$(call openroad_stage,flow/cts.tcl,$(FLOW_SLICE_BUILD),cts,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
 
-$(FLOW_SLICE_BUILD)/7_routed.odb: $(FLOW_SLICE_BUILD)/5_cts.odb $(FLOW_STAMPS)/route-slice
-	$(call openroad_stage,flow/route.tcl,$(FLOW_SLICE_BUILD),route,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
+$(FLOW_SLICE_BUILD)/6_global_route.odb: $(FLOW_SLICE_BUILD)/5_cts.odb $(FLOW_STAMPS)/global-route-slice
+	$(call openroad_stage,flow/global_route.tcl,$(FLOW_SLICE_BUILD),global_route,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
 
-# The router's last violations are listed and the routed database is filled.
+$(FLOW_SLICE_BUILD)/7_routed.odb: $(FLOW_SLICE_BUILD)/6_global_route.odb $(FLOW_STAMPS)/detail-route-slice
+	$(call openroad_stage,flow/detail_route.tcl,$(FLOW_SLICE_BUILD),detail_route,$(FLOW_SLICE_SDC),,,,,slow)
+
+# Slew ECO on the extracted routed database: clock pins over the limit at typical and pins near
+# their Liberty limit are mended and rerouted, then the database is filled and extracted again.
 $(FLOW_SLICE_BUILD)/8_eco.odb: $(FLOW_SLICE_BUILD)/7_routed.odb $(FLOW_STAMPS)/eco-slice
-	$(call openroad_stage,flow/route_eco.tcl,$(FLOW_SLICE_BUILD),route_eco,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow fast)
+	$(call openroad_stage,flow/slew_eco.tcl,$(FLOW_SLICE_BUILD),slew_eco,$(FLOW_SLICE_SDC),$(FLOW_SLICE_SHIFT_SDC),,,,slow typical fast)
 
 # Hand-off views: netlist, DEF, LEF, SPEF, SDC, a Liberty view per corner (one session each) and GDS.
 $(FLOW_SLICE_BUILD)/erc_slice.gds: $(FLOW_SLICE_BUILD)/8_eco.odb $(FLOW_STAMPS)/final-slice
@@ -140,7 +147,7 @@ $(FLOW_SLICE_BUILD)/erc_slice.gds: $(FLOW_SLICE_BUILD)/8_eco.odb $(FLOW_STAMPS)/
 
 $(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_SLICE_BUILD)/erc_slice_slow.lib $(FLOW_SLICE_BUILD)/erc_slice_fast.lib: $(FLOW_SLICE_BUILD)/erc_slice.gds
 
-.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-detail-slice place-slice cts-slice route-slice eco-slice final-slice
+.PHONY: synth-slice floorplan-slice pdn-slice place-global-slice place-detail-slice place-slice cts-slice global-route-slice route-slice eco-slice final-slice
 synth-slice: $(FLOW_SLICE_BUILD)/synth.v
 floorplan-slice: $(FLOW_SLICE_BUILD)/1_floorplan.odb
 pdn-slice: $(FLOW_SLICE_BUILD)/2_pdn.odb
@@ -148,6 +155,7 @@ place-global-slice: $(FLOW_SLICE_BUILD)/3_place_global.odb
 place-detail-slice: $(FLOW_SLICE_BUILD)/4_placed.odb
 place-slice: place-detail-slice
 cts-slice: $(FLOW_SLICE_BUILD)/5_cts.odb
+global-route-slice: $(FLOW_SLICE_BUILD)/6_global_route.odb
 route-slice: $(FLOW_SLICE_BUILD)/7_routed.odb
 eco-slice: $(FLOW_SLICE_BUILD)/8_eco.odb
 final-slice: $(FLOW_SLICE_BUILD)/erc_slice.gds
@@ -178,8 +186,11 @@ $(FLOW_STAMPS)/place-detail-top: FORCE
 $(FLOW_STAMPS)/cts-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/cts.tcl flow/scan_restitch.tcl flow/clock_trunk.tcl,THREADS=$(THREADS))
 
-$(FLOW_STAMPS)/route-top: FORCE
-	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/route.tcl,THREADS=$(THREADS))
+$(FLOW_STAMPS)/global-route-top: FORCE
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/global_route.tcl,THREADS=$(THREADS))
+
+$(FLOW_STAMPS)/detail-route-top: FORCE
+	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/routing.tcl flow/detail_route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/eco-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/route_eco.tcl,THREADS=$(THREADS))
@@ -208,15 +219,18 @@ $(FLOW_TOP_BUILD)/4_placed.odb: $(FLOW_TOP_BUILD)/3_place_global.odb $(FLOW_STAM
 $(FLOW_TOP_BUILD)/5_cts.odb: $(FLOW_TOP_BUILD)/4_placed.odb $(FLOW_STAMPS)/cts-top
 	$(call openroad_stage,flow/cts.tcl,$(FLOW_TOP_BUILD),cts,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
 
-$(FLOW_TOP_BUILD)/7_routed.odb: $(FLOW_TOP_BUILD)/5_cts.odb $(FLOW_STAMPS)/route-top
-	$(call openroad_stage,flow/route.tcl,$(FLOW_TOP_BUILD),route,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
+$(FLOW_TOP_BUILD)/6_global_route.odb: $(FLOW_TOP_BUILD)/5_cts.odb $(FLOW_STAMPS)/global-route-top
+	$(call openroad_stage,flow/global_route.tcl,$(FLOW_TOP_BUILD),global_route,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
+
+$(FLOW_TOP_BUILD)/7_routed.odb: $(FLOW_TOP_BUILD)/6_global_route.odb $(FLOW_STAMPS)/detail-route-top
+	$(call openroad_stage,flow/detail_route.tcl,$(FLOW_TOP_BUILD),detail_route,$(FLOW_TOP_SDC),,,$(FLOW_SLICE_SLOW),,slow)
 
 $(FLOW_TOP_BUILD)/8_eco.odb: $(FLOW_TOP_BUILD)/7_routed.odb $(FLOW_STAMPS)/eco-top
 	$(call openroad_stage,flow/route_eco.tcl,$(FLOW_TOP_BUILD),route_eco,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
 
 $(FLOW_TOP_BUILD)/erc_top.gds: $(FLOW_TOP_BUILD)/8_eco.odb $(FLOW_STAMPS)/final-top
 	$(call openroad_stage,flow/final.tcl,$(FLOW_TOP_BUILD),final,$(FLOW_TOP_SDC),,$(FLOW_SLICE_LEF),$(FLOW_SLICE_SLOW),,slow)
-	$(call klayout_stream,erc_top,$(FLOW_TOP_BUILD),--lef $(FLOW_SLICE_LEF) --gds $(FLOW_SLICE_BUILD)/erc_slice.gds)
+	$(call klayout_stream,erc_top,$(FLOW_TOP_BUILD),--lef $(FLOW_SLICE_LEF) --block erc_slice=$(FLOW_SLICE_BUILD)/erc_slice.gds)
 
 # Bump positions for the top's IR drop, committed as signoff/erc_top.power.toml.
 .PHONY: bumps-top
@@ -224,7 +238,7 @@ bumps-top: $(FLOW_TOP_BUILD)/2_pdn.odb
 	DESIGN=erc_top OUT_DIR=$(FLOW_TOP_BUILD) EXTRA_LEFS= EXTRA_LIBS=$(FLOW_SLICE_SLOW) BUMPS_TOML=signoff/erc_top.power.toml \
 	  $(OPENROAD) -no_init -no_splash -exit flow/bumps.tcl
 
-.PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top cts-top route-top eco-top final-top
+.PHONY: synth-top floorplan-top pdn-top place-global-top place-detail-top place-top cts-top global-route-top route-top eco-top final-top
 synth-top: $(FLOW_TOP_BUILD)/synth.v
 floorplan-top: $(FLOW_TOP_BUILD)/1_floorplan.odb
 pdn-top: $(FLOW_TOP_BUILD)/2_pdn.odb
@@ -232,6 +246,7 @@ place-global-top: $(FLOW_TOP_BUILD)/3_place_global.odb
 place-detail-top: $(FLOW_TOP_BUILD)/4_placed.odb
 place-top: place-detail-top
 cts-top: $(FLOW_TOP_BUILD)/5_cts.odb
+global-route-top: $(FLOW_TOP_BUILD)/6_global_route.odb
 route-top: $(FLOW_TOP_BUILD)/7_routed.odb
 eco-top: $(FLOW_TOP_BUILD)/8_eco.odb
 final-top: $(FLOW_TOP_BUILD)/erc_top.gds

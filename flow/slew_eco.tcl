@@ -1,0 +1,259 @@
+source [file dirname [file normalize [info script]]]/common.tcl
+source $flow_dir/$design/settings.tcl
+source $flow_dir/$design/backend.tcl
+source $flow_dir/$design/routing.tcl
+
+# Sign-off judges clock pin slew at the typical corner, so the stage reads typical beside slow and fast.
+set corners [string trim $::env(CORNERS)]
+if {$corners ne "slow typical fast"} { error "the slew ECO needs the corners slow typical fast, not $corners" }
+file delete $out_dir/8_eco.odb
+open_stage $out_dir/7_routed.odb
+check_macros
+set block [ord::get_db_block]
+
+# SLEW MISSES
+# Each miss is {clock pin slew}, a register clock pin over the clock limit at the typical corner, or
+# {corner pin slew}, a pin over the given share of its Liberty limit. The typical figure is read by
+# scene, since a vertex's plain slew is the worst corner's.
+proc typical_slew {pin} {
+  set scene [list [sta::find_scene typical]]
+  set vertex [lindex [$pin vertices] 0]
+  expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}
+}
+
+proc slew_misses {stage clock_limit share} {
+  global corners
+  set misses {}
+  set clock_pins 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    incr clock_pins
+    set slew [typical_slew $pin]
+    if {$slew > $clock_limit} { lappend misses [list clock [get_full_name $pin] $slew] }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {!$clock_pins} { error "$stage: no register clock pins were measured" }
+  puts [format "%s: clock pin slew at typical %.3f ps at %s, %d of %d pins over %.1f ps" \
+    $stage $worst $worst_pin [llength $misses] $clock_pins $clock_limit]
+
+  # The report lists pins by slack, so a full one may have left out some that are within the share.
+  set rows_kept 1000
+  foreach corner $corners {
+    sta::redirect_string_begin
+    report_check_types -max_slew -scenes $corner -max_count $rows_kept -no_line_splits -digits 3
+    set text [sta::redirect_string_end]
+    set rows [regexp -all -line -inline {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((?:MET|VIOLATED)\)$} $text]
+    if {![llength $rows]} { error "$stage: no slew check was read at the $corner corner" }
+    set over 0
+    foreach {- pin limit slew} $rows {
+      if {$slew > $share * $limit} {
+        lappend misses [list $corner $pin $slew]
+        incr over
+      }
+    }
+    if {$over == $rows_kept} { error "$stage: over $rows_kept pins within [expr {100 * $share}]% of their slew limit at $corner" }
+    lassign $rows - pin limit slew
+    puts [format "%s: slew at %s %.1f ps (limit %.0f) at %s, %d pins over %.0f%% of their limit" \
+      $stage $corner $slew $limit $pin $over [expr {100 * $share}]]
+    puts [format "%s: worst setup slack at %s %.1f ps, hold %.1f ps" $stage $corner \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] max]}] \
+      [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]]
+  }
+  return $misses
+}
+
+# PARASITICS OF THE ROUTED INPUT
+# Extraction rewrites every wire of the database it runs on and drops the router's patches (r18's
+# slice kept 713 of 73,862), so the input is extracted in a session of its own. The SDC measures the
+# clocks' mean arrival as it is read, so the SPEF is read before it and again after its loads.
+set input_spef $out_dir/7_routed.spef
+set ::env(EXTRACT_DB) $out_dir/7_routed.odb
+set ::env(EXTRACT_SPEF) $input_spef
+exec openroad -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+foreach corner $corners { read_spef -corner $corner $input_spef }
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+foreach corner $corners { read_spef -corner $corner $input_spef }
+
+# Pins close to a limit are repaired too, because the router also reroutes some untouched neighbours:
+# in the first trial on r18 the scan net into d1_port went from 307 to 373 ps at the slow corner.
+set clock_slew_limit 60.0
+set clock_slew_target [expr {$clock_slew_limit - 2.0}]
+set misses [slew_misses "route eco input" $clock_slew_target 0.95]
+
+# ECO ROUND
+# Without misses the routed database is only filled, and the route stage's report is judged.
+set report $report_dir/route_drc.rpt
+if {![llength $misses]} {
+  puts "route eco: no slew misses"
+} else {
+  remove_fillers
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+  dict for {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  set changed {}
+
+  # CLOCK PIN SLEW
+  # The pins over the target sit at the far end of a long leaf net, whose wire sets most of their slew:
+  # r18's worst pin gained 2.7 ps from BUFx12f to BUFx24. The leaf buffer is upsized within its
+  # threshold voltage until the pin meets the target, read on the extracted wires, which a resize keeps.
+  set clock_sizes {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+  foreach miss $misses {
+    lassign $miss corner name
+    if {$corner ne "clock"} continue
+    set pin [get_pins $name]
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set inst [get_cells -of_objects $driver]
+    set cell [get_property $inst ref_name]
+    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $cell -> size_name vt] ||
+        [set size [lsearch -exact $clock_sizes $size_name]] < 0} {
+      error "clock pin $name is driven by [get_full_name $inst] ($cell), which is no buffer of the tree"
+    }
+    # The tree's cells are held after the tree stage; a resize here is the ECO's own choice.
+    [sta::sta_to_db_inst $inst] setDoNotTouch 0
+    set slew [typical_slew $pin]
+    while {$slew > $clock_slew_target} {
+      if {[incr size] == [llength $clock_sizes]} {
+        error "clock pin $name keeps $slew ps at typical with $cell, target $clock_slew_target ps"
+      }
+      set cell [lindex $clock_sizes $size]_$vt
+      replace_cell $inst $cell
+      set slew [typical_slew $pin]
+    }
+    [sta::sta_to_db_inst $inst] setDoNotTouch 1
+    puts "route eco: [get_full_name $inst] is $cell, $name at $slew ps"
+    lappend changed [sta::sta_to_db_inst $inst]
+  }
+
+  # DATA PIN SLEW
+  # repair_design sees these misses on the extracted wires but inserts nothing (EST-0027, no estimated
+  # parasitics). Each such net gets a buffer beside its driver, which takes over all its loads. The
+  # nets are collected first, since a miss on the driver's own pin would otherwise buffer the new net.
+  set slow_nets {}
+  foreach miss $misses {
+    lassign $miss corner name
+    if {$corner eq "clock"} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "slew miss at $corner on $name, which is no instance pin" }
+    set net [get_nets -of_objects $pin]
+    if {$net ni $slow_nets} { lappend slow_nets $net }
+  }
+  foreach net $slow_nets {
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { error "net [get_full_name $net] has no single driving cell" }
+    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+    set buffer [insert_buffer -net $net -buffer_cell $port_buffer \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_buffer -net_name eco_slew_net]
+    puts "route eco: [get_full_name $buffer] buffers [get_full_name $net] after [get_full_name $driver]"
+    lappend changed [sta::sta_to_db_inst $buffer]
+  }
+
+  # PLACEMENT OF CHANGED CELLS
+  # Every other cell is locked for the legalizer, so only new and resized cells move.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $changed} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+
+  # ROUTING OF TOUCHED NETS
+  set touched {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $touched} continue
+      lappend touched $net
+    }
+  }
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  puts "route eco: [llength $changed] cells changed, [llength $touched] nets routed again"
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+  # DETAILED ROUTE
+  # A pin can lose its last access point among the rerouted wires, on a net that was not touched, and
+  # the router then stops with DRT-1231. That net loses its wires too and the router runs again.
+  set report $report_dir/route_eco_drc.rpt
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $report -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -line -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins] || $attempt == 3} {
+      error "detailed route stopped in attempt $attempt: $message"
+    }
+    foreach {- pin} $pins {
+      if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name] || [set inst [$block findInst $inst_name]] eq "NULL"} {
+        error "DRT-1231 names $pin, which is no instance pin"
+      }
+      set net [[$inst findITerm $term_name] getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "route eco: $pin had no access point, [$net getName] is routed again"
+    }
+  }
+}
+
+# VIOLATIONS LEFT BY THE ROUTER
+# The router's report lists each violation's sources as "srcs: net:A net:B".
+if {![file exists $report]} { error "the router wrote no violation report $report" }
+set handle [open $report]
+set text [read $handle]
+close $handle
+set markers [regexp -all -line {^violation type:} $text]
+if {[llength [regexp -all -line -inline {^\s*srcs:} $text]] != $markers} {
+  error "$report: $markers violations but not as many source lines"
+}
+set names {}
+foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+  foreach source $sources {
+    if {![regexp {^net:(.+)$} $source -> name]} continue
+    if {$name ni $names} { lappend names $name }
+  }
+}
+if {$markers} {
+  error "route eco: $markers violations left by the router, on nets: [join $names {, }]"
+}
+puts "route eco: no violations left by the router"
+
+# FILL
+# The placer fills each gap with fillers of its neighbours' threshold voltage, so every voltage in
+# use needs its own. With the kit's LVT fillers alone r16 stopped at DPL-0050 (no fillers for RVTN),
+# after its hold buffers, which are RVT.
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+check_supplies 0
+save_stage 8_eco_unchecked.odb
+
+# SLEW CHECK ON EXTRACTED WIRES
+# The database is written first, since extraction drops the router's patches. It becomes 8_eco.odb
+# only once every slew is within its limit.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/8_eco.spef
+foreach corner $corners { read_spef -corner $corner $out_dir/8_eco.spef }
+set misses [slew_misses "route eco result" $clock_slew_limit 1.0]
+if {[llength $misses]} {
+  error "route eco: [llength $misses] slew misses remain, first: [lrange $misses 0 2]"
+}
+file rename -force $out_dir/8_eco_unchecked.odb $out_dir/8_eco.odb
