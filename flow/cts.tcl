@@ -226,9 +226,12 @@ if {[info exists clock_match]} {
 
 # CLOCK CELLS HELD
 # Timing repair swaps cells on the clock paths to a faster threshold voltage when that gains setup. In
-# r22 the repair after global routing took the trunk's east half and a clock gate to SL, and the east
-# regions then arrived about 100 ps before the west ones. Every buffer, inverter and clock gate from a
-# clock port down to the registers and macros is therefore held as the tree left it.
+# r22 the repair after global routing took the trunk's east half to SL, and the east regions then
+# arrived about 100 ps before the west ones. Every buffer and inverter from a clock port down to the
+# registers and macros is therefore held as the tree left it. Clock gates stay free, since their
+# enables are data that repair may buffer, and a held cell's pins can't be reconnected (ODB-0370).
+# global_connect passes held cells by, so the supplies are connected first.
+global_connect
 set clock_cells 0
 set pending {}
 foreach clock [all_clocks] {
@@ -245,9 +248,12 @@ while {[llength $pending]} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB|ICG)} [[$inst getMaster] getName]]} continue
-    $inst setDoNotTouch 1
-    incr clock_cells
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB|ICG)} $master]} continue
+    if {![string match ICG* $master]} {
+      $inst setDoNotTouch 1
+      incr clock_cells
+    }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal]} { lappend pending [$output getNet] }
     }

@@ -92,7 +92,10 @@ def main():
     if missing:
         sys.exit(f"gds: {len(missing)} cells have no layout, first: {sorted(missing)[:5]}")
 
+    # Without timestamps the same layout streams to the same bytes, so a rebuilt block whose layout
+    # is unchanged does not rerun the levels above it.
     save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print(f"gds: {args.out} written, {len(list(top.each_child_cell()))} child cells")
