@@ -91,9 +91,12 @@ ci:
 	$(PYTHON) tests/ci_steps.py --threads $(THREADS)
 
 
-# LAYOUT PICTURES FOR runs/
+# LAYOUT PICTURES
+# Pictures of the current build; a run's record keeps its own copies under runs/.
 .PHONY: pictures
-pictures: place-top eco-top
-	DB=$(FLOW_SLICE_BUILD)/4_placed.odb PNG=runs/erc_slice_placed.png WIDTH=520 $(OPENROAD) -python -no_init flow/picture.py
-	DB=$(FLOW_TOP_BUILD)/4_placed.odb PNG=runs/erc_top_placed.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py
-	DB=$(FLOW_TOP_BUILD)/8_eco.odb PNG=runs/erc_top_routed_r22.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py
+pictures: place-top eco-slice eco-top
+	mkdir -p build/pictures
+	DB=$(FLOW_SLICE_BUILD)/4_placed.odb PNG=build/pictures/erc_slice_placed.png WIDTH=520 $(OPENROAD) -python -no_init flow/picture.py
+	DB=$(FLOW_SLICE_BUILD)/8_eco.odb PNG=build/pictures/erc_slice_routed.png WIDTH=520 $(OPENROAD) -python -no_init flow/picture.py
+	DB=$(FLOW_TOP_BUILD)/4_placed.odb PNG=build/pictures/erc_top_placed.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py
+	DB=$(FLOW_TOP_BUILD)/8_eco.odb PNG=build/pictures/erc_top_routed.png WIDTH=1200 $(OPENROAD) -python -no_init flow/picture.py

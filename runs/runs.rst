@@ -202,7 +202,8 @@ written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 
 flow of commit ``64d69d7``, r08 on ``3c87550``, and r09 on ``3c87550`` in a scratch build with slice
 views written from the r07 database. r10 ran on the flow of ``64d69d7`` with the top's SDC of
 ``3c87550``, in the same scratch build, with slice views written from the r06 database. Their RTL is the frozen RTL of commit ``1b6e82f``. The pictures are made by
-``make pictures`` (``flow/picture.py``).
+``flow/picture.py`` (``make pictures`` writes those of the current build to ``build/pictures``) and
+copied here under the run's name.
 
 Records: ``r01_r02_first_synthesis.rst`` (cell counts and the choice of ``LANES``),
 ``r03_top_first_placement.rst``, ``r04_r05_placement.rst``, ``r06_r09_back_end.rst``,
