@@ -67,32 +67,54 @@ proc slew_misses {stage clock_limit share} {
   return $misses
 }
 
-# PARASITICS OF THE ROUTED INPUT
+# PARASITICS
 # Extraction rewrites every wire of the database it runs on and drops the router's patches (r18's
-# slice kept 713 of 73,862), so the input is extracted in a session of its own. The SDC measures the
-# clocks' mean arrival as it is read, so the SPEF is read before it and again after its loads.
-set input_spef $out_dir/7_routed.spef
-set ::env(EXTRACT_DB) $out_dir/7_routed.odb
-set ::env(EXTRACT_SPEF) $input_spef
-exec openroad -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
-foreach corner $corners { read_spef -corner $corner $input_spef }
+# slice kept 713 of 73,862), so each database is extracted in a session of its own. The SDC measures
+# the clocks' mean arrival as it is read, so the SPEF is read before it and again after its loads.
+proc read_extracted {db spef} {
+  global flow_dir corners
+  set ::env(EXTRACT_DB) $db
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
+  foreach corner $corners { read_spef -corner $corner $spef }
+}
+
+read_extracted $out_dir/7_routed.odb $out_dir/7_routed.spef
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
-foreach corner $corners { read_spef -corner $corner $input_spef }
+foreach corner $corners { read_spef -corner $corner $out_dir/7_routed.spef }
 
+proc worst_hold {} {
+  global corners
+  set worst 1.0
+  foreach corner $corners {
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+  }
+  return $worst
+}
+
+# ECO ROUNDS
 # Pins close to a limit are repaired too, because the router also reroutes some untouched neighbours:
-# in the first trial on r18 the scan net into d1_port went from 307 to 373 ps at the slow corner.
+# in the first trial on r18 the scan net into d1_port went from 307 to 373 ps at the slow corner. A
+# rerouted leaf net can come out slower than the resize had measured (r23: 57.1 ps expected, 65.5 ps
+# on the new wires), so each round is extracted again and judged, up to three rounds. Hold misses
+# on the extracted wires are repaired in the same rounds.
 set clock_slew_limit 60.0
 set clock_slew_target [expr {$clock_slew_limit - 2.0}]
-set misses [slew_misses "route eco input" $clock_slew_target 0.95]
-
-# ECO ROUND
-# Without misses the routed database is only filled, and the route stage's report is judged.
 set report $report_dir/route_drc.rpt
-if {![llength $misses]} {
-  puts "route eco: no slew misses"
-} else {
-  remove_fillers
+set rounds 3
+for {set round 1} {1} {incr round} {
+  # The first round also takes pins within reach of a limit; later rounds judge the limits alone.
+  set first [expr {$round == 1}]
+  set misses [slew_misses "route eco round $round" [expr {$first ? $clock_slew_target : $clock_slew_limit}] \
+    [expr {$first ? 0.95 : 1.0}]]
+  set hold [worst_hold]
+  puts [format "route eco round %d: %d slew misses, worst hold %.1f ps" $round [llength $misses] $hold]
+  if {![llength $misses] && $hold >= 0} break
+  if {$round > $rounds} {
+    error "route eco: after $rounds rounds [llength $misses] slew misses remain (first: [lrange $misses 0 2]), worst hold [format %.1f $hold] ps"
+  }
+
   set_routing_layers -signal $signal_layers -clock $clock_layers
   dict for {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -101,35 +123,27 @@ if {![llength $misses]} {
   set changed {}
 
   # CLOCK PIN SLEW
-  # The pins over the target sit at the far end of a long leaf net, whose wire sets most of their slew:
-  # r18's worst pin gained 2.7 ps from BUFx12f to BUFx24. The leaf buffer is upsized within its
-  # threshold voltage until the pin meets the target, read on the extracted wires, which a resize keeps.
-  set clock_sizes {BUFx4 BUFx8 BUFx12f BUFx16f BUFx24}
+  # The pins over the target sit at the far end of a long leaf net, whose wire sets their slew, and the
+  # router reroutes such a leaf whenever its neighbourhood changes. In r23 a leaf buffer resized from
+  # BUFx12f to BUFx16f came out at 65.5 ps against 59.5 ps before, BUFx24 still gave 64.3 ps, and after
+  # a swap to SL that read 57.9 ps the rerouted neighbourhood left the pin at 70.7 ps. Each such
+  # register therefore gets a clock buffer of its own beside it, which adds its delay to that clock.
+  set clock_pin_buffer BUFx4_ASAP7_75t_L
   foreach miss $misses {
     lassign $miss corner name
     if {$corner ne "clock"} continue
     set pin [get_pins $name]
-    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set inst [get_cells -of_objects $driver]
-    set cell [get_property $inst ref_name]
-    if {![regexp {^(BUFx[0-9a-z]+)_(ASAP7_75t_[A-Z]+)$} $cell -> size_name vt] ||
-        [set size [lsearch -exact $clock_sizes $size_name]] < 0} {
-      error "clock pin $name is driven by [get_full_name $inst] ($cell), which is no buffer of the tree"
-    }
-    # The tree's cells are held after the tree stage; a resize here is the ECO's own choice.
-    [sta::sta_to_db_inst $inst] setDoNotTouch 0
-    set slew [typical_slew $pin]
-    while {$slew > $clock_slew_target} {
-      if {[incr size] == [llength $clock_sizes]} {
-        error "clock pin $name keeps $slew ps at typical with $cell, target $clock_slew_target ps"
-      }
-      set cell [lindex $clock_sizes $size]_$vt
-      replace_cell $inst $cell
-      set slew [typical_slew $pin]
-    }
-    [sta::sta_to_db_inst $inst] setDoNotTouch 1
-    puts "route eco: [get_full_name $inst] is $cell, $name at $slew ps"
-    lappend changed [sta::sta_to_db_inst $inst]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    set buffer [insert_buffer -buffer_cell $clock_pin_buffer -load_pins [list $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_clock_buffer -net_name eco_clock_net]
+    set db_buffer [sta::sta_to_db_inst $buffer]
+    # global_connect passes held cells by, so the supplies are connected first.
+    global_connect
+    $db_buffer setDoNotTouch 1
+    [[$db_buffer findITerm Y] getNet] setSigType CLOCK
+    puts "route eco: [get_full_name $buffer] clocks $name alone"
+    lappend changed $db_buffer
   }
 
   # DATA PIN SLEW
@@ -154,6 +168,24 @@ if {![llength $misses]} {
       -buffer_name eco_slew_buffer -net_name eco_slew_net]
     puts "route eco: [get_full_name $buffer] buffers [get_full_name $net] after [get_full_name $driver]"
     lappend changed [sta::sta_to_db_inst $buffer]
+  }
+
+  # HOLD
+  # The tree stage's margin does not survive every route: r23's slice came out of routing at -2.4 ps
+  # at the fast corner. New hold buffers join the changed cells.
+  if {$hold < 0} {
+    set known {}
+    foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
+    repair_timing -hold -hold_margin $hold_margin
+    if {[info exists hold_cells]} { set_dont_use $hold_cells }
+    set added 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $known [$inst getName]]} continue
+      lappend changed $inst
+      incr added
+    }
+    puts "route eco: $added hold buffers"
   }
 
   # PLACEMENT OF CHANGED CELLS
@@ -207,7 +239,12 @@ if {![llength $misses]} {
       puts "route eco: $pin had no access point, [$net getName] is routed again"
     }
   }
+
+  # PARASITICS OF THE ROUND
+  save_stage 8_eco_round.odb
+  read_extracted $out_dir/8_eco_round.odb $out_dir/8_eco_round.spef
 }
+file delete $out_dir/8_eco_round.odb
 
 # VIOLATIONS LEFT BY THE ROUTER
 # The router's report lists each violation's sources as "srcs: net:A net:B".
@@ -243,17 +280,4 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 check_supplies 0
-save_stage 8_eco_unchecked.odb
-
-# SLEW CHECK ON EXTRACTED WIRES
-# The database is written first, since extraction drops the router's patches. It becomes 8_eco.odb
-# only once every slew is within its limit.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/8_eco.spef
-foreach corner $corners { read_spef -corner $corner $out_dir/8_eco.spef }
-set misses [slew_misses "route eco result" $clock_slew_limit 1.0]
-if {[llength $misses]} {
-  error "route eco: [llength $misses] slew misses remain, first: [lrange $misses 0 2]"
-}
-file rename -force $out_dir/8_eco_unchecked.odb $out_dir/8_eco.odb
+save_stage 8_eco.odb
