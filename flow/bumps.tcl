@@ -1,12 +1,16 @@
 source [file dirname [file normalize [info script]]]/common.tcl
 
 # Bumps stand on a 50 um grid for each rail, the two rails offset by half a pitch in x. Each bump
-# feeds the nearest strap of its rail on the top layer, at the strap's centre line.
+# feeds the nearest strap of its rail on the top layer. M9 is thin (0.4 ohm a square in sign-off), so
+# a bump is taken as a 16 um pad joined to that strap along the whole length that it covers, with a
+# source point every 2 um on the strap's centre line; one point a bump read 2.7% of drop on r22.
 open_stage $out_dir/2_pdn.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set pitch 50.0
+set pad 16.0
+set pad_step 2.0
 set layer M9
 
 set handle [open $::env(BUMPS_TOML) w]
@@ -35,12 +39,20 @@ foreach {net shift} {VDD 0.0 VSS 25.0} {
         if {$distance < $best_distance} {
           set best_distance $distance
           set best [list $cx $cy]
+          set best_strap $strap
         }
       }
-      lappend points [format {["%s", %.3f, %.3f]} $layer [expr {[lindex $best 0] / double($dbu)}] [expr {[lindex $best 1] / double($dbu)}]]
+      lassign $best_strap x1 y1 x2 y2
+      set vertical [expr {$x2 - $x1 < $y2 - $y1}]
+      for {set offset [expr {-$pad / 2}]} {$offset <= $pad / 2 + 1e-6} {set offset [expr {$offset + $pad_step}]} {
+        set px [expr {[lindex $best 0] / double($dbu) + ($vertical ? 0.0 : $offset)}]
+        set py [expr {[lindex $best 1] / double($dbu) + ($vertical ? $offset : 0.0)}]
+        if {$px * $dbu < $x1 || $px * $dbu > $x2 || $py * $dbu < $y1 || $py * $dbu > $y2} continue
+        lappend points [format {["%s", %.3f, %.3f]} $layer $px $py]
+      }
     }
   }
   puts $handle "sources.$net = \[[join $points {, }]\]"
-  puts "bumps: [llength $points] on $net"
+  puts "bumps: [llength $points] source points on $net"
 }
 close $handle

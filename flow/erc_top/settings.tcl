@@ -32,7 +32,12 @@ set strap_spacing 0.264
 set strap_pitch 5.4
 set upper_width 1.6
 set upper_spacing 1.6
-set upper_pitch 21.6
+# M8 and M9 carry nothing but the grid. At a 21.6 um pitch r22 dropped 2.72% on VDD and 2.61% on VSS
+# with one source point a bump, and 2.12% on VSS with the bumps' pads, against the top's 2%.
+set upper_pitch 10.8
+set stack_cut_pitch {0.078 0.078}
+set stack_rows 6
+set top_cut_pitch {0.114 0.114}
 
 # PLACEMENT
 set signal_layers M2-M7
