@@ -196,6 +196,30 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - -1,094.6; -7,138.2 at global route; -8,908.8 on extracted wires
      - overflow 357; 1 router violation left
      - 35,968 cells routed (taps and fillers not counted), 1,684 hold cells after the tree
+   * - r22 sign-off
+     - erc_top
+     - 6
+     - full ``signoff run`` on r22's layout: FAIL (ir, drc), open (routing, slack, clocks, electrical, levels)
+     - -207.7 (SS), hold -50.0 (FF)
+     - -8,912 at SS
+     - 1 routing violation; DRC markers in the grid's stacks and at slice 3's M4 pins
+     - power 262.3 mW; IR drop 2.72% (VDD), 2.61% (VSS)
+   * - r23
+     - erc_slice
+     - 6
+     - synthesis to views with the clock held and the slew and hold ECO in rounds
+     - +31.9 after the tree; +23.3 after the ECO
+     - 0
+     - 0 router violations before and after the ECO
+     - 1,404 clock cells held; 1 clock pin buffer and 45 hold buffers in the ECO
+   * - r24
+     - erc_top
+     - 6
+     - r22's placement, tree and global route with the clock held (scratch, r18's slice views)
+     - -90.6 after the tree; -208.8 at global route, -166.2 after its repair
+     - -1,132.1; -28,940.0 after the repair at global route
+     - not routed
+     - 0 of 56 trunk buffers swapped (r22: 20); 27 port registers outside 58.8 ps (r22: 351)
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -215,6 +239,9 @@ in ``r16_r19_back_end.rst``: r16 ran on the flow of commit ``01f3fc6``; r17 rout
 of ``a799499`` and took the listing and fill stage, views and GDS from ``62055c5``; r18 ran on
 ``0bc118a``, r19 on ``0bc118a`` with r17's slice views, and r20 on ``75ddb9a`` with r18's.
 r20 to r22 are recorded in ``r20_r22_top.rst``; r21 ran on the flow of commit ``1faf9ea`` without
-the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. Pictures:
+the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. r22's sign-off run, r23, r24 and
+r25 are recorded in ``r22_r25.rst``: the sign-off run used the configuration of ``3d821ef``, r23 the
+flow of ``3a87909`` (its ECO stage in its final form), and r24 the tree and global route stages of
+``3d821ef`` in a scratch build. Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).

@@ -16,3 +16,21 @@ erc_slice,setup_slack_ns,0.020348
 erc_slice,synth_cells,38673
 erc_slice,timed_endpoints,36238
 erc_slice,wire_length_um,387460
+erc_top,bench_hit_latency_cycles,12
+erc_top,bench_workload_beats,26400
+erc_top,bench_workload_cycles,3303
+erc_top,bench_workload_rows,2400
+erc_top,cell_area_um2,5634.82
+erc_top,channel_occupancy,0.999092
+erc_top,core_area_um2,260779
+erc_top,die_area_um2,262487
+erc_top,excepted_endpoints,24
+erc_top,exceptions,7
+erc_top,hold_slack_ns,-0.050003
+erc_top,max_delays_ns,1
+erc_top,period_ns,1.176
+erc_top,power_mw,262.278
+erc_top,setup_slack_ns,-0.207749
+erc_top,synth_cells,25753
+erc_top,timed_endpoints,40489
+erc_top,wire_length_um,982832
