@@ -29,7 +29,7 @@ the previous record had shown were mended:
   reset (simulation only). The top's gate-level bench rebuilt with that file passed all 12 tests
   from random starts 2, 3 and 4, and the old build still failed at 2.
 
-Results (each check's time is from the start of the run):
+Results:
 
 .. list-table::
    :header-rows: 1
@@ -40,13 +40,13 @@ Results (each check's time is from the start of the run):
      - Figures
    * - lock, size, design, structure, bench, coverage
      - pass
-     - bench 16 of 16, coverage 3 of 3; structure with the listed constant AXI outputs and unread inputs
+     - bench 16 of 16; coverage 99.8% of lines and 99.7% of branches; structure with the listed constant AXI outputs and unread inputs
    * - equiv, rtl, gatesim, mutants
      - pass
-     - gate-level simulation 24 of 24 (4,374 s)
-   * - placement, grid, macros, lvs, parasitics, corners, exceptions, constrained, sdc, power
+     - gate-level simulation 24 of 24; mutants 30 of 30, and 20 of 20 in control logic
+   * - crossings, placement, grid, macros, lvs, parasitics, corners, exceptions, constrained, sdc, power
      - pass
-     - LVS 7 of 7, traced to the cells' pins (the kit has no LVS deck)
+     - LVS 7 of 7, traced to the cells' pins (the kit has no LVS deck); power 262.3 mW on the workload
    * - slack
      - open
      - setup -207.75 ps at SS (238 endpoints, -8.912 ns in all), worst
