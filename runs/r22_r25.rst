@@ -201,5 +201,15 @@ The 27 are the tree's own: the R skid's early registers (down to -150.5 ps), the
 r25: the top on r23's views
 ---------------------------
 
-r25 builds the top from synthesis to its global route on r23's slice views (``make
-global-route-top``). It was started when this record was written.
+r25 builds the top from synthesis on r23's slice views, with the held clock, the mended grid
+stacks and M8 and M9 at a 10.8 um pitch (``make global-route-top``). Its tree stage (2,005 s on
+eight threads) held 1,437 clock cells and balanced regions and slices to 1,191.3 ps within 23.9 ps
+(the slice view's insertion is now 345.7 ps, against r18's 371.3 ps); ``ctrl_clk`` met ``clk`` at
+1,110.4 against 1,106.3 ps. Setup read -198.3 ps before the stage's repair (r22: -160.4 ps) and
+-113.7 ps after it (r22: -93.5 ps), with 84 slew violations. The global route had just started when
+the session's landing stopped it; the next run starts from ``5_cts.odb``.
+
+r23's sign-off run had passed lock, size, structure, placement, design, grid, LVS, macros,
+crossings, equivalence, parasitics, electrical, slack (36 of 36) and corners when the landing
+stopped it; clocks, routing, bench, coverage, mutants, gate-level simulation, power, IR drop, DRC
+and record had not reported.

@@ -220,6 +220,14 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - -1,132.1; -28,940.0 after the repair at global route
      - not routed
      - 0 of 56 trunk buffers swapped (r22: 20); 27 port registers outside 58.8 ps (r22: 351)
+   * - r25
+     - erc_top
+     - 6
+     - synthesis to the tree on r23's views, held clock, new grid; stopped at global route
+     - -198.3 before the tree's repair, -113.7 after
+     - -1,478.4 after the tree
+     - not routed
+     - 1,437 clock cells held; regions and slices at 1,191.3 ps within 23.9 ps
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -241,7 +249,7 @@ of ``a799499`` and took the listing and fill stage, views and GDS from ``62055c5
 r20 to r22 are recorded in ``r20_r22_top.rst``; r21 ran on the flow of commit ``1faf9ea`` without
 the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. r22's sign-off run, r23, r24 and
 r25 are recorded in ``r22_r25.rst``: the sign-off run used the configuration of ``3d821ef``, r23 the
-flow of ``3a87909`` (its ECO stage in its final form), and r24 the tree and global route stages of
-``3d821ef`` in a scratch build. Pictures:
+flow of ``3a87909`` (its ECO stage in its final form), r24 the tree and global route stages of
+``3d821ef`` in a scratch build, and r25 the flow of ``4d40ddf``. Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
