@@ -250,6 +250,6 @@ r20 to r22 are recorded in ``r20_r22_top.rst``; r21 ran on the flow of commit ``
 the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. r22's sign-off run, r23, r24 and
 r25 are recorded in ``r22_r25.rst``: the sign-off run used the configuration of ``3d821ef``, r23 the
 flow of ``3a87909`` (its ECO stage in its final form), r24 the tree and global route stages of
-``3d821ef`` in a scratch build, and r25 the flow of ``4d40ddf``. Pictures:
+``3d821ef`` in a scratch build, and r25 the flow of ``65e50ed``. Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
