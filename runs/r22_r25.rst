@@ -207,9 +207,22 @@ eight threads) held 1,437 clock cells and balanced regions and slices to 1,191.3
 (the slice view's insertion is now 345.7 ps, against r18's 371.3 ps); ``ctrl_clk`` met ``clk`` at
 1,110.4 against 1,106.3 ps. Setup read -198.3 ps before the stage's repair (r22: -160.4 ps) and
 -113.7 ps after it (r22: -93.5 ps), with 84 slew violations. The global route had just started when
-the session's landing stopped it; the next run starts from ``5_cts.odb``.
+it was stopped to give the landing checks the machine; the next run starts from ``5_cts.odb``.
 
-r23's sign-off run had passed lock, size, structure, placement, design, grid, LVS, macros,
-crossings, equivalence, parasitics, electrical, slack (36 of 36) and corners when the landing
-stopped it; clocks, routing, bench, coverage, mutants, gate-level simulation, power, IR drop, DRC
-and record had not reported.
+r23's sign-off run
+------------------
+
+``signoff run signoff/erc_slice.toml -j 4 --record`` on r23 (6,062 s, beside other runs) ended:
+
+::
+
+   FAIL  ir           1 of 2 items passed, 5571 s
+           fail drop/VSS: 1.4241 % (at most 1), 9.97 mV at clkbuf_0_clk_gates_clk_net (64.314, 93.96)
+   PASS  mutants      2 of 2 items passed, 6062 s
+   SIGNOFF FAIL erc_slice (not signed off): 26 passed; failed: ir; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Clocks, electrical, slack (36 of 36), routing, DRC, LVS, gate-level simulation (24 of 24),
+bench, coverage and mutants pass, so the two rows that r18 needed are gone. Power read 31.35 mW
+(r18: 31.64 mW). The VSS drop of 1.424% is new: r18 read 0.93% on the same grid, and the cause has
+not been looked at. The mutant check still lists survivors 93, 95 and 102. Its figures are the
+slice's rows of ``runs/signoff.csv``.

@@ -211,7 +211,7 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - +31.9 after the tree; +23.3 after the ECO
      - 0
      - 0 router violations before and after the ECO
-     - 1,404 clock cells held; 1 clock pin buffer and 45 hold buffers in the ECO
+     - 1,404 clock cells held; 1 clock pin buffer and 45 hold buffers in the ECO; sign-off FAIL only on IR (VSS 1.42%)
    * - r24
      - erc_top
      - 6
