@@ -193,7 +193,7 @@ $(FLOW_STAMPS)/detail-route-top: FORCE
 	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/routing.tcl flow/detail_route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/eco-top: FORCE
-	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/route_eco.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/slew_eco.tcl flow/extract.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/final-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/final.tcl flow/gds.py,THREADS=$(THREADS))
@@ -225,8 +225,11 @@ $(FLOW_TOP_BUILD)/6_global_route.odb: $(FLOW_TOP_BUILD)/5_cts.odb $(FLOW_STAMPS)
 $(FLOW_TOP_BUILD)/7_routed.odb: $(FLOW_TOP_BUILD)/6_global_route.odb $(FLOW_STAMPS)/detail-route-top
 	$(call openroad_stage,flow/detail_route.tcl,$(FLOW_TOP_BUILD),detail_route,$(FLOW_TOP_SDC),,,$(FLOW_SLICE_SLOW),,slow)
 
+# The slice's slew ECO serves the top too: r22's top, which had only fill after routing, left 358 data
+# slews, 105 clock pins over 60 ps and -50 ps of hold at the fast corner to sign-off. The top's
+# typical corner reads the slice's slow view (the flow's corners take a block's views as slow and fast).
 $(FLOW_TOP_BUILD)/8_eco.odb: $(FLOW_TOP_BUILD)/7_routed.odb $(FLOW_STAMPS)/eco-top
-	$(call openroad_stage,flow/route_eco.tcl,$(FLOW_TOP_BUILD),route_eco,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow fast,$(FLOW_SLICE_FAST))
+	$(call openroad_stage,flow/slew_eco.tcl,$(FLOW_TOP_BUILD),slew_eco,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow typical fast,$(FLOW_SLICE_FAST))
 
 $(FLOW_TOP_BUILD)/erc_top.gds: $(FLOW_TOP_BUILD)/8_eco.odb $(FLOW_STAMPS)/final-top
 	$(call openroad_stage,flow/final.tcl,$(FLOW_TOP_BUILD),final,$(FLOW_TOP_SDC),,$(FLOW_SLICE_LEF),$(FLOW_SLICE_SLOW),,slow)
