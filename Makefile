@@ -49,14 +49,27 @@ early-top: synth-top
 
 # FULL SIGN-OFF
 # Both levels to GDS, the sign-off runs of the slice and then the top, and the project's own checks
-# on the final views.
-.PHONY: signoff signoff-slice signoff-top flat-timing check-plan-final check-figures check-figures-fault
-.PHONY: scan-shift-slice scan-shift-top scan-shift-fault
-signoff-slice: final-slice
-	$(SIGNOFF) run signoff/erc_slice.toml -j $(THREADS) --out build/signoff/erc_slice
+# on the final views. A sign-off run keeps its exit status in build/signoff/NAME.status, so the
+# checks that read its report (check-figures) still run after a failing verdict; signoff-slice and
+# signoff-top then fail on that status. `make signoff` runs every part with -k, so each run and check
+# reports, and it fails if any of them failed.
+.PHONY: signoff signoff-slice signoff-top signoff-slice-run signoff-top-run flat-timing check-plan-final
+.PHONY: check-figures check-figures-fault scan-shift-slice scan-shift-top scan-shift-fault
+signoff-slice-run: final-slice
+	@mkdir -p build/signoff
+	@rm -f build/signoff/erc_slice.status
+	$(SIGNOFF) run signoff/erc_slice.toml -j $(THREADS) --out build/signoff/erc_slice; echo $$? > build/signoff/erc_slice.status
 
-signoff-top: final-top signoff-slice
-	$(SIGNOFF) run signoff/erc_top.toml -j $(THREADS) --out build/signoff/erc_top
+signoff-top-run: final-top signoff-slice-run
+	@mkdir -p build/signoff
+	@rm -f build/signoff/erc_top.status
+	$(SIGNOFF) run signoff/erc_top.toml -j $(THREADS) --out build/signoff/erc_top; echo $$? > build/signoff/erc_top.status
+
+signoff-slice: signoff-slice-run
+	@status=$$(cat build/signoff/erc_slice.status) && echo "signoff erc_slice: exit status $$status" && test "$$status" = 0
+
+signoff-top: signoff-top-run
+	@status=$$(cat build/signoff/erc_top.status) && echo "signoff erc_top: exit status $$status" && test "$$status" = 0
 
 flat-timing: final-top
 	THREADS=$(THREADS) flow/flat_timing.sh
@@ -75,14 +88,17 @@ scan-shift-top: final-top
 scan-shift-fault: final-slice
 	! tests/scan/run.sh --fault=swap slice
 
-check-figures: signoff-top
+# Reads both runs' reports, whatever their verdicts.
+check-figures: signoff-top-run
 	$(PYTHON) tests/figures/check_figures.py
 
 # The slice drops 2.5% and the top 1.0% in these inputs, so the sum is over the 3% limit.
 check-figures-fault:
 	! $(PYTHON) tests/figures/check_figures.py --slice tests/cases/figures_slice_over.json --top tests/cases/figures_top.json
 
-signoff: signoff-top flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top
+SIGNOFF_PARTS := signoff-slice signoff-top flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top
+signoff:
+	$(MAKE) -k THREADS=$(THREADS) $(SIGNOFF_PARTS)
 
 # LANDING CHECKS
 test: check-model unit

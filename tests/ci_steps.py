@@ -17,6 +17,7 @@ STEPS = [
     ("slice floorplan and scan targets", ["check-plan-slice"]),
     ("early sign-off, slice", ["early-slice"]),
     ("early sign-off, top", ["early-top"]),
+    ("figures check on an input over the IR limit", ["check-figures-fault"]),
 ]
 
 

@@ -16,16 +16,21 @@ def load(path):
 
 
 def rail_drops(report, name):
-    figures = report.get("figures", {})
+    """Each rail's drop in percent, from the ir check's items ("drop/VDD": "0.19957 % (at most 1), ...")."""
+    check = report.get("checks", {}).get("ir")
+    if not isinstance(check, dict) or not check.get("items"):
+        sys.exit(f"FIGURES FAIL: {name}'s report has no ir check with items")
     drops = {}
-    for key, value in figures.items():
-        match = re.fullmatch(r"ir_drop_(\w+)_pct", key)
-        if match:
-            drops[match.group(1)] = float(value)
-    if not drops and "ir_drop_pct" in figures:
-        drops["worst rail"] = float(figures["ir_drop_pct"])
+    for item in check["items"]:
+        match = re.fullmatch(r"drop/(\w+)", item.get("name", ""))
+        if not match:
+            continue
+        value = re.match(r"\s*([0-9.]+) %", item.get("text", ""))
+        if not value:
+            sys.exit(f"FIGURES FAIL: {name}'s ir item {item.get('name')} has no drop in percent: {item.get('text')!r}")
+        drops[match.group(1)] = float(value.group(1))
     if not drops:
-        sys.exit(f"FIGURES FAIL: {name} has no ir_drop figure")
+        sys.exit(f"FIGURES FAIL: {name}'s ir check names no rail")
     return drops
 
 
