@@ -86,11 +86,11 @@ foreach corner $corners { read_spef -corner $corner $out_dir/7_routed.spef }
 
 proc worst_hold {} {
   global corners
-  set worst 1.0
+  set worst {}
   foreach corner $corners {
-    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min])}]
+    lappend worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] min]}]
   }
-  return $worst
+  return [tcl::mathfunc::min {*}$worst]
 }
 
 # ECO ROUNDS
@@ -129,6 +129,7 @@ for {set round 1} {1} {incr round} {
   # a swap to SL that read 57.9 ps the rerouted neighbourhood left the pin at 70.7 ps. Each such
   # register therefore gets a clock buffer of its own beside it, which adds its delay to that clock.
   set clock_pin_buffer BUFx4_ASAP7_75t_L
+  set clock_pin_buffers {}
   foreach miss $misses {
     lassign $miss corner name
     if {$corner ne "clock"} continue
@@ -138,12 +139,15 @@ for {set round 1} {1} {incr round} {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_clock_buffer -net_name eco_clock_net]
     set db_buffer [sta::sta_to_db_inst $buffer]
-    # global_connect passes held cells by, so the supplies are connected first.
-    global_connect
-    $db_buffer setDoNotTouch 1
     [[$db_buffer findITerm Y] getNet] setSigType CLOCK
     puts "route eco: [get_full_name $buffer] clocks $name alone"
+    lappend clock_pin_buffers $db_buffer
     lappend changed $db_buffer
+  }
+  # global_connect passes held cells by, so the new buffers' supplies are connected before the hold.
+  if {[llength $clock_pin_buffers]} {
+    global_connect
+    foreach db_buffer $clock_pin_buffers { $db_buffer setDoNotTouch 1 }
   }
 
   # DATA PIN SLEW

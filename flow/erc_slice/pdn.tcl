@@ -22,8 +22,13 @@ add_pdn_connect -grid core -layers [list M2 $strap_layer]
 
 # SRAM GRID
 # The SRAM's supply bars run on M4 across its width, so the M5 straps above them only add vias.
+# The cell grid loses its vias inside this halo. Rows end at the placement halo (macro_halo), so
+# the rail on that edge, which the last row of cells uses, must lie outside it: with the full
+# macro_halo here r23's VSS rail at y 93.96 um had no via for 45 um under the tag and metadata
+# arrays, and the clock root buffer on it dropped 9.97 mV (1.42%). The halo is one row less.
+set grid_halo_y [expr {$macro_halo - $row_height}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_master \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+  -halo [list $macro_halo $grid_halo_y $macro_halo $grid_halo_y]
 add_pdn_connect -grid sram -layers [list M4 $strap_layer]
 
 pdngen

@@ -12,6 +12,6 @@ set clock_layers M4-M5
 
 # DETAILED ROUTE
 # r16 came down to two violations by iteration 16 and then spent over 20 minutes on one worker in
-# iteration 41 with one left. The router stops at iteration 20, and the stage after it routes the
-# nets of the last violations again (flow/route_eco.tcl).
+# iteration 41 with one left. The router stops at iteration 20; the ECO stage after it
+# (flow/slew_eco.tcl) routes again and fails if a violation is left.
 set route_end_iteration 20
