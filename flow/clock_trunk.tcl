@@ -449,3 +449,108 @@ proc trunk_balance {leaves registers insertion tolerance buffer rounds} {
   if {$spread > $tolerance} { error "regions and slices spread over [format %.1f $spread] ps:\n[join $report \n]" }
   return $report
 }
+
+# PORT REGISTERS
+# Sign-off holds every register on a port path within 5% of the period of its clock's mean arrival,
+# at every corner. The region balance brings the regions' means together but leaves some leaf nets
+# early: on r24's tree and global route 27 of 953 port registers lay outside 58.8 ps, down to
+# -150 ps in the read skid. Each leaf net whose port registers come early is delayed as a whole,
+# next to its loads, until its earliest port register is within half the window; a net whose
+# latest port register would then leave the window is only reported, as are late ones.
+# Registers on a port path: the first registers after each data input and the last before each
+# data output, scan and test controls left out, clock gates too.
+proc clock_port_pins {clock} {
+  set sources {}
+  foreach each [all_clocks] {
+    foreach source [get_property $each sources] { lappend sources [get_full_name $source] }
+  }
+  set ends {}
+  foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name in $sources || [string match scan_* $name] || $name eq "test_mode"} continue
+    lappend ends {*}[get_fanout -from $port -endpoints_only -flat]
+  }
+  foreach port [get_ports -filter "direction == output"] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    lappend ends {*}[get_fanin -to $port -startpoints_only -flat]
+  }
+  # Instances by name, then each one's CLK pin, found by its port name (instance names hold brackets).
+  set instances {}
+  foreach pin $ends {
+    set inst [$pin instance]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    dict set instances [get_full_name $inst] $inst
+  }
+  set clock_pins {}
+  sta::worst_slack_cmd max
+  dict for {name inst} $instances {
+    set cell [$inst liberty_cell]
+    if {$cell eq "NULL" || [string match ICG* [$cell name]]} continue
+    set pins [$inst pin_iterator]
+    set clock_pin ""
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin port_name] eq "CLK"} { set clock_pin $pin }
+    }
+    $pins finish
+    if {$clock_pin eq ""} continue
+    if {[dict exists [::clock_arrival::at_vertex [lindex [$clock_pin vertices] 0] rise] $clock]} { lappend clock_pins $clock_pin }
+  }
+  return $clock_pins
+}
+
+proc clock_pin_time {pin clock corner} {
+  return [expr {1e12 * [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] $clock $corner]}]
+}
+
+# Arrivals are read from the path tags, so timing is brought up to date first, as the budgets' own
+# measure does.
+proc clock_leaf_extreme {pins clock corner side} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin $pins { lappend times [clock_pin_time $pin $clock $corner] }
+  return [tcl::mathfunc::$side {*}$times]
+}
+
+# Returns report lines; the first gives the counts.
+proc clock_balance_ports {clock corner window buffer} {
+  set mean [mean_clock_arrival $clock $corner]
+  set leaves {}
+  foreach pin [clock_port_pins $clock] {
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+  }
+  set block [ord::get_db_block]
+  set report {}
+  set early 0
+  set late 0
+  set delayed 0
+  set count 0
+  dict for {name pins} $leaves {
+    incr count [llength $pins]
+    set first [clock_leaf_extreme $pins $clock $corner min]
+    set last [clock_leaf_extreme $pins $clock $corner max]
+    if {$first >= $mean - $window} {
+      if {$last > $mean + $window} {
+        incr late [llength $pins]
+        lappend report [format "  %s: %d port registers up to %+.1f ps, late" $name [llength $pins] [expr {$last - $mean}]]
+      }
+      continue
+    }
+    if {$last + ($mean - $window / 2 - $first) > $mean + $window} {
+      lappend report [format "  %s: %d port registers from %+.1f to %+.1f ps, too wide to delay" \
+        $name [llength $pins] [expr {$first - $mean}] [expr {$last - $mean}]]
+      incr early [llength $pins]
+      continue
+    }
+    set before $first
+    set buffers [clock_delay_to [$block findNet $name] "" [list clock_leaf_extreme $pins $clock $corner min] \
+      [expr {$mean - $window / 4}] [expr {$window / 2}] $buffer port_delay 8]
+    set first [clock_leaf_extreme $pins $clock $corner min]
+    lappend report [format "  %s: %d port registers, %d delay buffers, earliest %+.1f then %+.1f ps" \
+      $name [llength $pins] $buffers [expr {$before - $mean}] [expr {$first - $mean}]]
+    incr delayed [llength $pins]
+    if {$first < $mean - $window} { incr early [llength $pins] }
+  }
+  return [linsert $report 0 [format "port registers of %s against its mean %.1f ps (%s corner, window %.1f ps): %d registers on %d leaf nets, %d delayed, %d still early, %d late" \
+    $clock $mean $corner $window $count [dict size $leaves] $delayed $early $late]]
+}

@@ -224,6 +224,20 @@ if {[info exists clock_match]} {
   }
 }
 
+# PORT REGISTERS
+# Leaf nets whose port registers come before the window of their clock's mean arrival are delayed
+# (flow/clock_trunk.tcl); port_balance gives a clock, a corner and a window in ps for each clock.
+if {[info exists port_balance]} {
+  set port_report {}
+  foreach {clock corner window} $port_balance {
+    lappend port_report {*}[clock_balance_ports $clock $corner $window $clock_delay_buffer]
+  }
+  foreach line $port_report { puts "ports: $line" }
+  set handle [open $report_dir/port_registers_cts.txt w]
+  puts $handle [join $port_report \n]
+  close $handle
+}
+
 # CLOCK CELLS HELD
 # Timing repair swaps cells on the clock paths to a faster threshold voltage when that gains setup. In
 # r22 the repair after global routing took the trunk's east half to SL, and the east regions then

@@ -19,6 +19,10 @@ set hold_margin 5.0
 # overflowed on 2,565 edges in that area. HB4xp67 gives 40 to 50 ps for 1.4 times BUFx2's area.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
+# Sign-off holds port registers within 5% of the period of their clock's mean arrival (58.8 ps for
+# clk, 117.6 ps for ctrl_clk); early leaf nets are delayed after the region balance.
+set port_balance {clk slow 58.8 ctrl_clk slow 117.6}
+
 # ctrl_clk meets clk's insertion at the register bus within 30 ps
 set clock_match {ctrl_clk clk 30.0}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
