@@ -72,12 +72,24 @@ proc trunk_run {prefix master x0 x1 y max_um input_net} {
   return $net
 }
 
+# A straight run from (x, y0) down or up to (x, y1), a repeater at least every max_um; returns the last net.
+proc trunk_run_vertical {prefix master x y0 y1 max_um input_net} {
+  set steps [expr {max(1, int(ceil(abs($y1 - $y0) / $max_um)))}]
+  set net $input_net
+  for {set step 1} {$step <= $steps} {incr step} {
+    set net [trunk_buffer ${prefix}_$step $master $x [expr {$y0 + ($y1 - $y0) * $step / double($steps)}] $net]
+  }
+  return $net
+}
+
 # Builds the trunk from root_net to the pins (list of {iterm net}); returns, per slice, its instance
 # name, the trunk's net beside it, the slice's leaf buffer, its region's root buffer and root net.
 # Pins are taken in x order and split in halves at every level, so for evenly spaced pins every
 # pin sees the same number of buffers and the same length of wire.
-proc trunk_build {root_net pins master y max_um} {
-  global trunk_counter
+proc trunk_build {root_net pins master y max_um {south ""} {channel 0.0}} {
+  global trunk_counter trunk_south trunk_channel
+  set trunk_south $south
+  set trunk_channel $channel
   set trunk_counter 0
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -102,17 +114,32 @@ proc trunk_build {root_net pins master y max_um} {
 }
 
 proc trunk_split {net placed x master y max_um} {
-  global trunk_counter
+  global trunk_counter trunk_south trunk_channel
   if {[llength $placed] == 1} {
     # Beside each slice's pin the trunk splits into the slice's leaf and the root of the top's
     # registers of that slice's region.
     lassign [lindex $placed 0] pin pin_x
     set name [[$pin getInst] getName]
+    set block [ord::get_db_block]
     set leaf [trunk_buffer slice_trunk_leaf_$name $master $pin_x $y $net]
     $pin connect $leaf
     set region [trunk_buffer clk_region_$name $master $pin_x [expr {$y - 2.0}] $net]
-    return [list [list $name $net [[ord::get_db_block] findInst slice_trunk_leaf_$name] \
-      [[ord::get_db_block] findInst clk_region_$name] $region]]
+    set leaves [list [list $name $net [$block findInst slice_trunk_leaf_$name] [$block findInst clk_region_$name] $region]]
+    # With a south row, the region's registers south of the slice's middle get a root of their own
+    # at that row, fed by a run down the channel west of the slice, so no tree below a region root
+    # spans the die's height (r25: a region root on the north trunk reached the read manager in the
+    # south strip through the builder's long-wire repeaters, 82.6 and 64.8 ps, and a leaf of 163.6 ps).
+    if {$trunk_south ne ""} {
+      set dbu [$block getDbUnitsPerMicron]
+      set run_x [expr {[[[$pin getInst] getBBox] xMin] / double($dbu) - $trunk_channel / 2.0}]
+      set run_prefix slice_trunk_south_$name
+      set run [trunk_run_vertical $run_prefix $master $run_x [expr {$y - 2.0}] [expr {$trunk_south + 2.0}] $max_um $net]
+      # The south region is named south_NAME: the delay chains' prefixes (region_delay_NAME_*) must not
+      # match the other region's.
+      set south [trunk_buffer clk_region_south_$name $master $run_x $trunk_south $run]
+      lappend leaves [list south_$name $net "" [$block findInst ${run_prefix}_1] $south]
+    }
+    return $leaves
   }
   set half [expr {[llength $placed] / 2}]
   set names {}
@@ -351,9 +378,14 @@ proc trunk_assign_regions {port_net head leaves} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set bounds {}
+  set south_nets {}
   foreach leaf $leaves {
+    if {[lindex $leaf 2] eq ""} {
+      dict set south_nets [string range [lindex $leaf 0] 6 end] [lindex $leaf 4]
+      continue
+    }
     set box [[$block findInst [lindex $leaf 0]] getBBox]
-    lappend bounds [list [lindex $leaf 0] [$box xMin] [$box xMax] [lindex $leaf 4]]
+    lappend bounds [list [lindex $leaf 0] [$box xMin] [$box xMax] [lindex $leaf 4] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   set bounds [lsort -integer -index 1 $bounds]
   set cuts {}
@@ -364,12 +396,17 @@ proc trunk_assign_regions {port_net head leaves} {
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal] || [$iterm getInst] eq $head} continue
     set inst [$iterm getInst]
-    set x [lindex [$inst getLocation] 0]
+    lassign [$inst getLocation] x y
     set index 0
     while {$index < [llength $cuts] && $x > [lindex $cuts $index]} { incr index }
+    lassign [lindex $bounds $index] name - - net middle
+    if {[dict exists $south_nets $name] && $y < $middle} {
+      set net [dict get $south_nets $name]
+      set name south_$name
+    }
     $iterm disconnect
-    $iterm connect [lindex $bounds $index 3]
-    lappend assigned [list [$inst getName] [lindex $bounds $index 0]]
+    $iterm connect $net
+    lappend assigned [list [$inst getName] $name]
   }
   return $assigned
 }
@@ -411,8 +448,12 @@ proc trunk_balance {leaves registers insertion tolerance buffer rounds} {
       set name [lindex $leaf 0]
       if {![dict exists $counts $name]} { error "no top register in the region of $name" }
       dict set times region:$name [expr {[dict get $sums $name] / [dict get $counts $name]}]
+      if {[lindex $leaf 2] eq ""} {
+        lappend lines [format "  %-16s top registers %4d, mean %.1f ps" $name [dict get $counts $name] [dict get $times region:$name]]
+        continue
+      }
       dict set times slice:$name [expr {[get_property [get_pins $name/clk] arrival_max_rise] + $insertion}]
-      lappend lines [format "  %-10s top registers %4d, mean %.1f ps; slice's registers %.1f ps; gap %+.1f ps" \
+      lappend lines [format "  %-16s top registers %4d, mean %.1f ps; slice's registers %.1f ps; gap %+.1f ps" \
         $name [dict get $counts $name] [dict get $times region:$name] [dict get $times slice:$name] \
         [expr {[dict get $times slice:$name] - [dict get $times region:$name]}]]
     }
@@ -430,6 +471,7 @@ proc trunk_balance {leaves registers insertion tolerance buffer rounds} {
     foreach leaf $leaves {
       lassign $leaf name trunk_net slice_leaf region_root
       foreach {kind inst} [list region $region_root slice $slice_leaf] {
+        if {$inst eq ""} continue
         set gap [expr {$target - [dict get $times $kind:$name]}]
         if {$gap <= $tolerance / 2} continue
         set count [expr {$per_buffer > 0 ? max(1, int($gap / $per_buffer)) : 1}]

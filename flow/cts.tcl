@@ -32,11 +32,12 @@ if {[info exists slice_trunk]} {
   if {![llength $slice_pins]} { error "no [dict get $slice_trunk master] instance to put on the trunk" }
   set clock_port [[$block findBTerm [dict get $slice_trunk clock]] getNet]
   set die_top [expr {double([[$block getDieArea] yMax]) / [$block getDbUnitsPerMicron]}]
+  set south [expr {[dict exists $slice_trunk south] ? [dict get $slice_trunk south] : ""}]
   set trunk_leaves [trunk_build $clock_port $slice_pins $clock_root_buffer \
-    [expr {$die_top - [dict get $slice_trunk inset]}] [dict get $slice_trunk step]]
+    [expr {$die_top - [dict get $slice_trunk inset]}] [dict get $slice_trunk step] $south $channel]
   set trunk_head [$block findInst slice_trunk_main_1]
   set trunk_assigned [trunk_assign_regions $clock_port $trunk_head $trunk_leaves]
-  puts "slice trunk: [llength $trunk_leaves] slices, [llength $trunk_assigned] sinks in their regions"
+  puts "slice trunk: [llength $slice_pins] slices, [llength $trunk_leaves] regions, [llength $trunk_assigned] sinks in their regions"
 }
 
 # SPLIT ROOTS

@@ -34,7 +34,10 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 # budgets leave to the tree between a top register and a slice's registers. One delay buffer is about
 # 25 ps, so 10 ps per region could not be reached (r13); regions balanced only to their own slice
 # left the top's registers 100 ps apart, which port budgets from the mean arrival can't absorb.
-set slice_trunk {master erc_slice pin clk clock clk inset 6.0 step 60.0 tolerance 30.0}
+# With south, each region is split at its slice's middle: the south half gets its own root at that
+# height (um), fed by a run down the channel west of the slice. In a scratch tree on r25's placement
+# the clk port registers then all lay within the window (r25: 268 of 846 outside, -92.7 to +67.1 ps).
+set slice_trunk {master erc_slice pin clk clock clk inset 6.0 step 60.0 tolerance 30.0 south 6.0}
 # ctrl_clk's registers and gates are split at its port, as each region's are under its root.
 set split_clocks {ctrl_clk}
 
