@@ -93,6 +93,31 @@ proc worst_hold {} {
   return [tcl::mathfunc::min {*}$worst]
 }
 
+# VIOLATIONS LEFT BY THE ROUTER
+# The router's report lists each violation's sources as "srcs: net:A net:B". Returns the number of
+# violations and the signal nets named in them.
+proc router_violations {report} {
+  if {![file exists $report]} { error "the router wrote no violation report $report" }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set markers [regexp -all -line {^violation type:} $text]
+  if {[llength [regexp -all -line -inline {^\s*srcs:} $text]] != $markers} {
+    error "$report: $markers violations but not as many source lines"
+  }
+  set block [ord::get_db_block]
+  set names {}
+  foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {![regexp {^net:(.+)$} $source -> name]} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $name in $names} continue
+      lappend names $name
+    }
+  }
+  return [list $markers $names]
+}
+
 # ECO ROUNDS
 # Pins close to a limit are repaired too, because the router also reroutes some untouched neighbours:
 # in the first trial on r18 the scan net into d1_port went from 307 to 373 ps at the slow corner. A
@@ -109,10 +134,11 @@ for {set round 1} {1} {incr round} {
   set misses [slew_misses "route eco round $round" [expr {$first ? $clock_slew_target : $clock_slew_limit}] \
     [expr {$first ? 0.95 : 1.0}]]
   set hold [worst_hold]
-  puts [format "route eco round %d: %d slew misses, worst hold %.1f ps" $round [llength $misses] $hold]
-  if {![llength $misses] && $hold >= 0} break
+  lassign [router_violations $report] violations violation_nets
+  puts [format "route eco round %d: %d slew misses, worst hold %.1f ps, %d router violations" $round [llength $misses] $hold $violations]
+  if {![llength $misses] && $hold >= 0 && !$violations} break
   if {$round > $rounds} {
-    error "route eco: after $rounds rounds [llength $misses] slew misses remain (first: [lrange $misses 0 2]), worst hold [format %.1f $hold] ps"
+    error "route eco: after $rounds rounds [llength $misses] slew misses remain (first: [lrange $misses 0 2]), worst hold [format %.1f $hold] ps, $violations router violations"
   }
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -213,6 +239,11 @@ for {set round 1} {1} {incr round} {
       lappend touched $net
     }
   }
+  # The signal nets of the router's last violations are routed again too.
+  foreach name $violation_nets {
+    set net [$block findNet $name]
+    if {$net ni $touched} { lappend touched $net }
+  }
   foreach net $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
@@ -250,25 +281,10 @@ for {set round 1} {1} {incr round} {
 }
 file delete $out_dir/8_eco_round.odb
 
-# VIOLATIONS LEFT BY THE ROUTER
-# The router's report lists each violation's sources as "srcs: net:A net:B".
-if {![file exists $report]} { error "the router wrote no violation report $report" }
-set handle [open $report]
-set text [read $handle]
-close $handle
-set markers [regexp -all -line {^violation type:} $text]
-if {[llength [regexp -all -line -inline {^\s*srcs:} $text]] != $markers} {
-  error "$report: $markers violations but not as many source lines"
-}
-set names {}
-foreach {line sources} [regexp -all -line -inline {^\s*srcs:(.*)$} $text] {
-  foreach source $sources {
-    if {![regexp {^net:(.+)$} $source -> name]} continue
-    if {$name ni $names} { lappend names $name }
-  }
-}
-if {$markers} {
-  error "route eco: $markers violations left by the router, on nets: [join $names {, }]"
+# The loop ends only with none left.
+lassign [router_violations $report] violations violation_nets
+if {$violations} {
+  error "route eco: $violations violations left by the router, on nets: [join $violation_nets {, }]"
 }
 puts "route eco: no violations left by the router"
 
