@@ -913,6 +913,12 @@ Clocks
   Then every region's registers and every slice's registers (the leaf's arrival plus the midpoint
   of the view's minimum and maximum clock tree paths) are delayed to the latest of them, within
   30 ps from first to last.
+- Each region is split at its slice's middle. The north half's root sits on the trunk; the south
+  half's root sits in the south strip, fed by a run of repeaters down the channel west of the slice,
+  so no region tree spans the die's height. The region balance treats the 16 halves as regions.
+- Registers on port paths are held within 5% of the period of their clock's mean arrival. After the
+  region balance, a leaf net whose earliest port register comes before that window is delayed as a
+  whole next to its loads; late leaf nets are only reported.
 - ``ctrl_clk`` serves only the west strip. Its tree is built to ``clk``'s insertion delay at the register
   bus, within 30 ps at both corners.
 - In a slice the SRAM clock pins arrive about 60 ps ahead of the registers. This meets the SRAM's input

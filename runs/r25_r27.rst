@@ -1,0 +1,106 @@
+r25 to r27: the top's tree split north and south, the slice's grid at the SRAM halo
+=====================================================================================
+
+r25: the top on r23's views, stopped at global route
+-----------------------------------------------------
+
+r25 (flow of ``65e50ed``, recorded in ``r22_r25.rst`` up to its tree) went on from ``5_cts.odb``
+with ``make final-top``. Its global route read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (slow corner)
+     - r24 (r22's placement)
+     - r25
+   * - First global route, worst setup
+     - -208.8 ps
+     - -261.4 ps (``u_read_manager/m_axi_araddr[22]``), 870 slews
+   * - After the repair at global route
+     - -166.2 ps
+     - -78.2 ps (27 endpoints)
+   * - Hold endpoints before the hold repair
+     - 
+     - 1,367, worst -158.9 ps (``u_fill_router/u_read_skid/out_valid``), -34,797 ps in all
+
+The run was stopped in that hold repair, since the tree itself was the cause, and its tree was
+then read on ``5_cts.odb`` (placement estimates, slow corner):
+
+- The path to ``m_axi_araddr[22]`` launches from ``u_read_manager/g_queue[4].u_queue/read_pointer``
+  in the south strip. Its clock comes from slice 4's region root on the north trunk, then through
+  ``wire18347`` (82.6 ps) and ``wire18377`` (64.8 ps), two of the builder's long-wire repeaters,
+  both SL, and a leaf buffer of 163.6 ps that drives 20 registers. Every region root sat on the
+  north trunk, so each region's tree spanned the die's height to the south strip, where the fill
+  router, the read manager and the AXI ports are.
+- Port registers: 268 of the 846 port registers of ``clk`` lay outside 58.8 ps of the clock's mean
+  arrival, from -92.7 to +67.1 ps (285 at the fast corner). The early ones were ungated leaves of
+  slices 3 and 4's regions; the late ones (+59 to +67 ps) the read skid's ``spare_clk`` group, 240
+  registers.
+
+Two changes to the top's tree follow (commits ``259a4e1`` and ``d267fc8``):
+
+- **Port registers** (``clock_balance_ports`` in ``flow/clock_trunk.tcl``, setting
+  ``port_balance``): after the region balance, each leaf net whose earliest port register lies
+  before the window is delayed as a whole next to its loads, until that register is within half
+  the window; a net that would then leave the window at its late end, and late nets, are only
+  reported. On r25's tree (clock cells released in a scratch session) it delayed four leaf nets
+  with eight buffers in 118 s: the earliest port register moved from -92.7 to -57.8 ps, and 238
+  stayed outside, all late, which delay can't mend.
+- **South roots** (setting ``south`` of ``slice_trunk``): each region is split at its slice's
+  middle; the south half gets a root of its own in the south strip, fed by a run of repeaters down
+  the channel west of the slice. The region balance then treats the 16 halves as regions.
+
+A scratch tree stage with both changes on r25's placement and r23's views (4 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (slow corner, placement estimates)
+     - r25
+     - scratch tree
+   * - Regions and slices balanced to
+     - 1,191.3 ps within 23.9 ps
+     - 1,207.2 ps within 22.4 ps, 16 regions
+   * - ``clk`` mean arrival
+     - 1,319.2 ps
+     - 1,119.0 ps
+   * - ``clk`` port registers outside 58.8 ps
+     - 268 of 846
+     - 0 of 846 (none needed a port delay)
+   * - Setup before the stage's repair
+     - -198.3 ps
+     - -134.9 ps
+   * - Setup after it
+     - -113.7 ps
+     - -51.7 ps (TNS -488.0 ps), 88 slews
+   * - Clock cells held
+     - 1,437
+     - 1,474
+
+The scratch tree then went on to global route in a scratch folder (r27s, below).
+
+r26: the slice's grid keeps the vias at the SRAM halo
+-----------------------------------------------------
+
+r23's sign-off failed on the VSS drop: 1.424% (9.97 mV) at ``clkbuf_0_clk_gates_clk_net``
+(64.3, 94.0 um). Its voltage file (``ir/VSS.voltage.csv`` of that run) shows a single row at fault:
+along the VSS rail at y 93.96 um the drop climbs from nothing at x 40 um to 9.97 mV at x 64 um and
+falls again to x 90 um, while every other row stays under 1 mV. That rail is the last one below the
+tag and metadata arrays (y 95.04 um), on the edge of the SRAM grid's 1.08 um halo, inside which
+pdngen leaves out the cell grid's vias; the cells of the row below use it, since their placement
+halo is the same 1.08 um. On r23's floorplan, 12 VSS vias sat on that rail between x 40 and 95 um;
+with the SRAM grid's halo one row (0.27 um) less in y, 39. The clock root buffer and the clock gate
+of the slice's gated tree happen to sit on that row in r23; r18 had lighter cells there.
+
+r26 rebuilds the slice from its grid with that halo (commit ``cbb1e30``, with the tree procedures of
+``d267fc8``, which the slice doesn't use), in the same folder layout as before.
+
+Its stages read as r23's did, since the grid's new vias don't move a cell: the tree +31.9 ps, the
+global route +0.8 ps after repair, the router 0 violations (2,936 s on eight threads). The slew ECO
+(2,135 s) ran two rounds: the first found no slew to mend (clock pins within 56.8 ps at TT, data
+pins within 95% of their limits) and hold at -3.1 ps at the fast corner, which 37 hold buffers
+mended (one pin, ``u_datapath/u_row_queue/values[673]``'s SE, lost its access point and its net
+``net4382`` was routed again); the second read setup +27.2 ps (SS), hold +2.1 ps (FF), data slew
+295.7 ps against 320 ps, and no router violation.
