@@ -79,7 +79,37 @@ A scratch tree stage with both changes on r25's placement and r23's views (4 thr
      - 1,437
      - 1,474
 
-The scratch tree then went on to global route in a scratch folder (r27s, below).
+The scratch tree then went on to global route in a scratch folder (r27s, the global route stage of
+``d267fc8`` on that tree, eight threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure (slow corner for setup, fast for hold)
+     - r25
+     - r27s
+   * - First global route, worst setup
+     - -261.4 ps, 870 slews
+     - -207.0 ps, 956 slews (``u_axil/clk_domain_running``, the ``clk`` reset into a ``ctrl_clk`` flop)
+   * - After the setup repair
+     - -78.2 ps (27 endpoints)
+     - -107.9 ps (22 endpoints, ``scan_out[31]``)
+   * - Hold endpoints before the hold repair
+     - 1,367, worst -158.9 ps
+     - 1,052, worst -158.7 ps, -52,050 ps in all
+   * - After the hold repair and the second route
+     - stopped
+     - setup -136.1 ps, hold -72.3 ps (19 hold buffers), 795 slews
+
+The hold misses at global route stay. A probe session that routed the scratch tree globally and read
+the worst one: ``m_axi_rvalid`` into ``u_fill_router/u_read_skid/out_valid``, whose input budget
+counts from ``g_strip[5].u_south_strip/fill_data[232]`` (741.4 ps at FF) while the capturing
+register's clock comes at 917.9 ps. Its leaf net (``clkbuf_4_5_0_clk_ungated_south_u_slice4``, 17
+registers from y 10 to 40 um in the channel west of slice 4, where the read skid spreads out of the
+south strip) read 105.1 ps of slew on global-route estimates and its root net 70.6 ps of delay; on
+placement estimates the same path met hold. The read skid's corner of the south strip is the crowded
+area of r20 and r21; this is open.
 
 r26: the slice's grid keeps the vias at the SRAM halo
 -----------------------------------------------------
