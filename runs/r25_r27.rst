@@ -134,3 +134,14 @@ pins within 95% of their limits) and hold at -3.1 ps at the fast corner, which 3
 mended (one pin, ``u_datapath/u_row_queue/values[673]``'s SE, lost its access point and its net
 ``net4382`` was routed again); the second read setup +27.2 ps (SS), hold +2.1 ps (FF), data slew
 295.7 ps against 320 ps, and no router violation.
+
+r27: the top on r26's slice, with the split tree
+-------------------------------------------------
+
+r27 builds the top from its floorplan on r26's views with the flow of ``6e1383e`` (``make
+final-top``; synthesis is r25's, whose inputs are unchanged). The tree stage (1,789 s on eight
+threads) balanced 16 regions and the eight slices to 1,198.1 ps within 26.4 ps (view insertion
+330.5 ps, against r23's 345.7 ps); ``ctrl_clk`` met ``clk`` at 1,107.5 against 1,111.7 ps. All 846
+port registers of ``clk`` and 99 of ``ctrl_clk`` were within their windows, so no port delay was
+added. Setup read -190.7 ps before the stage's repair and -60.5 ps after it (TNS -714.7 ps), with
+122 slew violations left for the later stages.
