@@ -227,7 +227,32 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - -198.3 before the tree's repair, -113.7 after
      - -1,478.4 after the tree
      - not routed
-     - 1,437 clock cells held; regions and slices at 1,191.3 ps within 23.9 ps
+     - 1,437 clock cells held; regions and slices at 1,191.3 ps within 23.9 ps; global route -261.4,
+       -78.2 after its repair, then 1,367 hold endpoints (worst -158.9 ps at FF); stopped there
+   * - r26
+     - erc_slice
+     - 6
+     - grid to views with the SRAM grid's halo one row narrower in y
+     - +31.9 after the tree; +27.2 after the ECO
+     - 0
+     - 0 router violations before and after the ECO
+     - 37 hold buffers in the ECO; hold +2.1 (FF); clock pins within 56.8 ps at TT; IR drop 0.20% (VDD), 0.17% (VSS)
+   * - r27s
+     - erc_top
+     - 6
+     - r25's placement, the split tree and global route on r23's views (scratch)
+     - -134.9 before the tree's repair, -51.7 after; -207.0 at global route, -136.1 after its repairs
+     - -488.0 after the tree
+     - not routed
+     - every clk port register within 58.8 ps (r25: 268 of 846 outside); 1,052 hold endpoints at global route, -72.3 ps left
+   * - r27
+     - erc_top
+     - 6
+     - floorplan to global route on r26's views with the split tree (continues)
+     - -190.7 before the tree's repair, -60.5 after; -219.9 at global route, -57.0 after its setup repair
+     - -714.7 after the tree
+     - not routed
+     - regions and slices at 1,198.1 ps within 26.4 ps; every port register within its window; 1,064 hold endpoints at global route
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -250,6 +275,9 @@ r20 to r22 are recorded in ``r20_r22_top.rst``; r21 ran on the flow of commit ``
 the hold cells, and r22 on ``1faf9ea``, both with r18's slice views. r22's sign-off run, r23, r24 and
 r25 are recorded in ``r22_r25.rst``: the sign-off run used the configuration of ``3d821ef``, r23 the
 flow of ``3a87909`` (its ECO stage in its final form), r24 the tree and global route stages of
-``3d821ef`` in a scratch build, and r25 the flow of ``65e50ed``. Pictures:
-``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
+``3d821ef`` in a scratch build, and r25 the flow of ``65e50ed``. r25's global route, r26, r27s and r27
+are recorded in ``r25_r27.rst``: r26 ran on the flow of ``d267fc8`` (its ECO stage on ``11f6003``),
+r27s on the tree stage of ``d267fc8`` and its global route stage in a scratch folder, and r27 on
+``6e1383e``. Pictures:
+``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
