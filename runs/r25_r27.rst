@@ -145,3 +145,22 @@ threads) balanced 16 regions and the eight slices to 1,198.1 ps within 26.4 ps (
 port registers of ``clk`` and 99 of ``ctrl_clk`` were within their windows, so no port delay was
 added. Setup read -190.7 ps before the stage's repair and -60.5 ps after it (TNS -714.7 ps), with
 122 slew violations left for the later stages.
+
+Its global route (4,846 s on eight threads) read -219.9 ps at first (1,026 slews), -57.0 ps after the
+setup repair (15 endpoints, ``u_axil/clk_domain_running``), then 1,064 hold endpoints; the hold
+repair put in 476 hold buffers and left -81.7 ps of hold (``u_fill_router/u_read_skid/out_data[88]``),
+and after the second route setup read -222.7 ps (TNS -25,851.5 ps) with 776 slews. The detailed
+route was stopped as it started: by the flow's own rule it starts only with timing nearly met. A
+probe session on ``6_global_route.odb`` (global-route estimates, slow corner) read the two kinds of
+worst path:
+
+- ``m_axi_arready`` into the read manager's queue registers (-215.9 ps at
+  ``u_read_manager/g_queue[6].u_queue/read_pointer``): the input's budget leaves 536 ps after the
+  640 ps outside, and the hold repair put an ``HB4xp67`` (172.5 ps) on the input's path, which the
+  queues share with registers that needed the hold. The same input feeds registers on both sides of
+  the hold window, so padding for one costs the other its setup.
+- ``u_reset_sync/stage2_n`` into ``u_axil/clk_domain_running`` (the ``clk`` reset into a ``ctrl_clk``
+  flop at the west edge): the synchronizer sits in the south half of slice 3's region and its output
+  crosses 400 um of repeaters (one of 209.5 ps) to the AXI4-Lite block.
+
+Neither is a fault of the split tree; both are open.
