@@ -155,8 +155,9 @@ probe session on ``6_global_route.odb`` (global-route estimates, slow corner) re
 worst path:
 
 - ``m_axi_arready`` into the read manager's queue registers (-215.9 ps at
-  ``u_read_manager/g_queue[6].u_queue/read_pointer``): the input's budget leaves 536 ps after the
-  640 ps outside, and the hold repair put an ``HB4xp67`` (172.5 ps) on the input's path, which the
+  ``u_read_manager/g_queue[6].u_queue/read_pointer``): the input arrives 640 ps after its reference
+  register's clock, which left 323.7 ps to the capturing register, and the hold repair put an
+  ``HB4xp67`` (172.5 ps) on the input's path, which the
   queues share with registers that needed the hold. The same input feeds registers on both sides of
   the hold window, so padding for one costs the other its setup.
 - ``u_reset_sync/stage2_n`` into ``u_axil/clk_domain_running`` (the ``clk`` reset into a ``ctrl_clk``
