@@ -135,6 +135,50 @@ mended (one pin, ``u_datapath/u_row_queue/values[673]``'s SE, lost its access po
 ``net4382`` was routed again); the second read setup +27.2 ps (SS), hold +2.1 ps (FF), data slew
 295.7 ps against 320 ps, and no router violation.
 
+r26's sign-off run
+------------------
+
+The first ``signoff run signoff/erc_slice.toml -j 4 --record`` on r26 ran with the pending row
+``erc_slice:ir`` still in place. Its ir check read the drop within the limit on both rails and failed
+on the row itself (``pending/*: nothing fails under the pending row erc_slice:ir: remove the row``);
+that run was stopped, the row removed (commit ``315926b``), and the run started again with six jobs:
+
+::
+
+   PASS  ir           2 of 2 items passed, 3739 s
+   SIGNOFF PASS erc_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - r23
+     - r26
+   * - IR drop
+     - VDD 0.200%, VSS 1.424% (fail)
+     - VDD 0.198% (1.38 mV), VSS 0.174% (1.22 mV at ``sram_clock_buffer_3``)
+   * - Setup, hold (SS)
+     - +23.3 ps, within the slack check
+     - +27.2 ps, +12.4 ps (hold at FF in the flow +2.1 ps)
+   * - Port skew (SS, TT, FF)
+     - within 58.8 ps
+     - 36.1, 30.1, 28.1 ps; 0 of 2,548 port registers over
+   * - Clock pin slew (TT)
+     - 48.2 ps in the flow
+     - 56.8 ps (``u_datapath/u_rotator/bank_words[75]``)
+   * - Power (workload, TT)
+     - 31.35 mW
+     - 31.34 mW
+   * - Mutants
+     - 30 of 30; control 17 of 20
+     - 30 of 30; control 17 of 20, one proved equivalent; survivors 93, 95 and 102
+
+Coverage read 100% of lines (626 of 626) and branches (255 of 255), gate-level simulation 24 of 24,
+DRC 258 rules with no marker, LVS by pin tracing 7 of 7. Beside it, on r26's final views: ``make
+scan-shift-slice`` passed (four chains of 2,112 to 2,130 flops, 0 mismatches), and ``make
+check-plan-slice PLAN_DB=build/flow/erc_slice/8_eco.odb`` passed (53.0% at the start, 57.5% placed).
+
 r27: the top on r26's slice, with the split tree
 -------------------------------------------------
 

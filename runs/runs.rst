@@ -237,6 +237,14 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - 0
      - 0 router violations before and after the ECO
      - 37 hold buffers in the ECO; hold +2.1 (FF); clock pins within 56.8 ps at TT; IR drop 0.20% (VDD), 0.17% (VSS)
+   * - r26 sign-off
+     - erc_slice
+     - 6
+     - full ``signoff run`` on r26's layout: SIGNOFF PASS
+     - +27.2 (SS), hold +12.4 (SS)
+     - 0
+     - 0 DRC markers, LVS by pin tracing
+     - power 31.34 mW; IR drop 0.20% (VDD), 0.17% (VSS)
    * - r27s
      - erc_top
      - 6
