@@ -287,5 +287,5 @@ flow of ``3a87909`` (its ECO stage in its final form), r24 the tree and global r
 are recorded in ``r25_r27.rst``: r26 ran on the flow of ``d267fc8`` (its ECO stage on ``11f6003``),
 r27s on the tree stage of ``d267fc8`` and its global route stage in a scratch folder, and r27 on
 ``6e1383e``. Pictures:
-``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
+``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_top_global_route_r27.png`` (r27 at global route), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
