@@ -127,7 +127,8 @@ of the slice's gated tree happen to sit on that row in r23; r18 had lighter cell
 r26 rebuilds the slice from its grid with that halo (commit ``cbb1e30``, with the tree procedures of
 ``d267fc8``, which the slice doesn't use), in the same folder layout as before.
 
-Its stages read as r23's did, since the grid's new vias don't move a cell: the tree +31.9 ps, the
+Its stages read as r23's did, since the grid's new vias don't move a cell: the tree +31.9 ps (SRAM
+clock leads 52.5 to 79.8 ps against the registers' mean of 401.9 ps), the
 global route +0.8 ps after repair, the router 0 violations (2,936 s on eight threads). The slew ECO
 (2,135 s) ran two rounds: the first found no slew to mend (clock pins within 56.8 ps at TT, data
 pins within 95% of their limits) and hold at -3.1 ps at the fast corner, which 37 hold buffers
