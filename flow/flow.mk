@@ -193,7 +193,7 @@ $(FLOW_STAMPS)/detail-route-top: FORCE
 	$(call content_stamp,$(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/routing.tcl flow/detail_route.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/eco-top: FORCE
-	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/slew_eco.tcl flow/extract.tcl,THREADS=$(THREADS))
+	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/erc_top/routing.tcl flow/erc_top/eco.tcl flow/slew_eco.tcl flow/extract.tcl,THREADS=$(THREADS))
 
 $(FLOW_STAMPS)/final-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_BACKEND) flow/final.tcl flow/gds.py,THREADS=$(THREADS))
@@ -203,7 +203,8 @@ $(FLOW_TOP_BUILD)/synth.v: $(FLOW_STAMPS)/synth-top
 	@python3 flow/cell_counts.py $(FLOW_TOP_BUILD)/reports/synth_stat.json erc_top > $(FLOW_TOP_BUILD)/reports/cell_counts.txt
 	@cat $(FLOW_TOP_BUILD)/reports/cell_counts.txt
 
-$(FLOW_TOP_BUILD)/1_floorplan.odb: $(FLOW_TOP_BUILD)/synth.v $(FLOW_SLICE_BUILD)/erc_slice.lef $(FLOW_STAMPS)/floorplan-top
+# The slice's views count by content, through the stamp; the LEF is only needed first.
+$(FLOW_TOP_BUILD)/1_floorplan.odb: $(FLOW_TOP_BUILD)/synth.v $(FLOW_STAMPS)/floorplan-top | $(FLOW_SLICE_BUILD)/erc_slice.lef
 	$(call openroad_stage,flow/erc_top/floorplan.tcl,$(FLOW_TOP_BUILD),floorplan,$(FLOW_TOP_SDC),,$(FLOW_SLICE_BUILD)/erc_slice.lef,$(FLOW_SLICE_BUILD)/erc_slice_slow.lib)
 
 $(FLOW_TOP_BUILD)/2_pdn.odb: $(FLOW_TOP_BUILD)/1_floorplan.odb $(FLOW_STAMPS)/pdn-top
@@ -228,6 +229,7 @@ $(FLOW_TOP_BUILD)/7_routed.odb: $(FLOW_TOP_BUILD)/6_global_route.odb $(FLOW_STAM
 # The slice's slew ECO serves the top too: r22's top, which had only fill after routing, left 358 data
 # slews, 105 clock pins over 60 ps and -50 ps of hold at the fast corner to sign-off. The top's
 # typical corner reads the slice's slow view (the flow's corners take a block's views as slow and fast).
+# Until the top's timing closes, the misses of its last ECO round go to sign-off (flow/erc_top/eco.tcl).
 $(FLOW_TOP_BUILD)/8_eco.odb: $(FLOW_TOP_BUILD)/7_routed.odb $(FLOW_STAMPS)/eco-top
 	$(call openroad_stage,flow/slew_eco.tcl,$(FLOW_TOP_BUILD),slew_eco,$(FLOW_TOP_SDC),$(FLOW_TOP_SHIFT_SDC),,$(FLOW_SLICE_SLOW),,slow typical fast,$(FLOW_SLICE_FAST))
 

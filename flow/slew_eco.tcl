@@ -2,6 +2,8 @@ source [file dirname [file normalize [info script]]]/common.tcl
 source $flow_dir/$design/settings.tcl
 source $flow_dir/$design/backend.tcl
 source $flow_dir/$design/routing.tcl
+# A design's own ECO settings, where it has any.
+if {[file exists $flow_dir/$design/eco.tcl]} { source $flow_dir/$design/eco.tcl }
 
 # Sign-off judges clock pin slew at the typical corner, so the stage reads typical beside slow and fast.
 set corners [string trim $::env(CORNERS)]
@@ -128,6 +130,11 @@ set clock_slew_limit 60.0
 set clock_slew_target [expr {$clock_slew_limit - 2.0}]
 set report $report_dir/route_drc.rpt
 set rounds 3
+# A design whose timing is not yet closed may leave the misses of the last round to sign-off
+# (eco_leave_misses in its eco.tcl): they are listed in reports/eco_left.txt and the stage
+# goes on to fill. Otherwise any miss left after the rounds stops the stage.
+set leave_misses [expr {[info exists eco_leave_misses] && $eco_leave_misses}]
+set left {}
 for {set round 1} {1} {incr round} {
   # The first round also takes pins within reach of a limit; later rounds judge the limits alone.
   set first [expr {$round == 1}]
@@ -138,7 +145,10 @@ for {set round 1} {1} {incr round} {
   puts [format "route eco round %d: %d slew misses, worst hold %.1f ps, %d router violations" $round [llength $misses] $hold $violations]
   if {![llength $misses] && $hold >= 0 && !$violations} break
   if {$round > $rounds} {
-    error "route eco: after $rounds rounds [llength $misses] slew misses remain (first: [lrange $misses 0 2]), worst hold [format %.1f $hold] ps, $violations router violations"
+    set line "route eco: after $rounds rounds [llength $misses] slew misses remain (first: [lrange $misses 0 2]), worst hold [format %.1f $hold] ps, $violations router violations"
+    if {!$leave_misses} { error $line }
+    set left [list $line {*}[lmap miss $misses {join $miss " "}] {*}[lmap name $violation_nets {string cat "router violation on net " $name}]]
+    break
   }
 
   set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -281,12 +291,20 @@ for {set round 1} {1} {incr round} {
 }
 file delete $out_dir/8_eco_round.odb
 
-# The loop ends only with none left.
-lassign [router_violations $report] violations violation_nets
-if {$violations} {
-  error "route eco: $violations violations left by the router, on nets: [join $violation_nets {, }]"
+# Without leave_misses the loop ends only with none left.
+set handle [open $report_dir/eco_left.txt w]
+if {[llength $left]} {
+  puts $handle [join $left \n]
+  puts "[lindex $left 0]; left to sign-off (eco_leave_misses), listed in $report_dir/eco_left.txt"
+} else {
+  lassign [router_violations $report] violations violation_nets
+  if {$violations} {
+    error "route eco: $violations violations left by the router, on nets: [join $violation_nets {, }]"
+  }
+  puts $handle "route eco: no slew miss, hold miss or router violation left"
+  puts "route eco: no violations left by the router"
 }
-puts "route eco: no violations left by the router"
+close $handle
 
 # FILL
 # The placer fills each gap with fillers of its neighbours' threshold voltage, so every voltage in
