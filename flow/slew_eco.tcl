@@ -129,7 +129,8 @@ proc router_violations {report} {
 set clock_slew_limit 60.0
 set clock_slew_target [expr {$clock_slew_limit - 2.0}]
 set report $report_dir/route_drc.rpt
-set rounds 3
+# Three rounds, or eco_rounds from the design's eco.tcl.
+set rounds [expr {[info exists eco_rounds] ? $eco_rounds : 3}]
 # A design whose timing is not yet closed may leave the misses of the last round to sign-off
 # (eco_leave_misses in its eco.tcl): they are listed in reports/eco_left.txt and the stage
 # goes on to fill. Otherwise any miss left after the rounds stops the stage.
@@ -236,7 +237,19 @@ for {set round 1} {1} {incr round} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # A design may keep the changed cells some sites away from their neighbours (eco_padding in its
+  # eco.tcl), so that the pins beside them keep their access points for the router.
+  set padded {}
+  if {[info exists eco_padding]} {
+    set names [lsort -unique [lmap inst $changed {$inst getName}]]
+    set padded [get_cells -quiet $names]
+    if {[llength $padded] != [llength $names]} {
+      error "eco padding: [llength $padded] of [llength $names] changed cells found by name"
+    }
+    set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
+  }
   detailed_placement
+  if {[llength $padded]} { set_placement_padding -instances $padded -left 0 -right 0 }
   foreach inst $locked { $inst setPlacementStatus PLACED }
   check_placement -verbose
 
@@ -262,8 +275,10 @@ for {set round 1} {1} {incr round} {
 
   # DETAILED ROUTE
   # A pin can lose its last access point among the rerouted wires, on a net that was not touched, and
-  # the router then stops with DRT-1231. That net loses its wires too and the router runs again.
+  # the router then stops with DRT-1231. That net loses its wires too and the router runs again, up
+  # to three attempts or eco_route_attempts from the design's eco.tcl.
   set report $report_dir/route_eco_drc.rpt
+  set attempts [expr {[info exists eco_route_attempts] ? $eco_route_attempts : 3}]
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -272,7 +287,7 @@ for {set round 1} {1} {incr round} {
     set log [utl::teeStringEnd]
     if {!$failed} break
     set pins [regexp -all -line -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
-    if {![llength $pins] || $attempt == 3} {
+    if {![llength $pins] || $attempt == $attempts} {
       error "detailed route stopped in attempt $attempt: $message"
     }
     foreach {- pin} $pins {
