@@ -241,11 +241,15 @@ for {set round 1} {1} {incr round} {
   # eco.tcl), so that the pins beside them keep their access points for the router.
   set padded {}
   if {[info exists eco_padding]} {
+    # Each cell is looked up by its exact name; a name the timer does not know is counted and shown.
     set names [lsort -unique [lmap inst $changed {$inst getName}]]
-    set padded [get_cells -quiet $names]
-    if {[llength $padded] != [llength $names]} {
-      error "eco padding: [llength $padded] of [llength $names] changed cells found by name"
+    set unknown {}
+    foreach name $names {
+      set cell [sta::find_instance $name]
+      if {$cell eq "NULL" || $cell eq ""} { lappend unknown $name } else { lappend padded $cell }
     }
+    puts "route eco: [llength $padded] of [llength $names] changed cells padded by $eco_padding sites[expr {[llength $unknown] ? ", not found: [lrange $unknown 0 4]" : ""}]"
+    if {![llength $padded]} { error "eco padding: none of the [llength $names] changed cells was found by name" }
     set_placement_padding -instances $padded -left $eco_padding -right $eco_padding
   }
   detailed_placement
