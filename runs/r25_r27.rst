@@ -210,3 +210,124 @@ worst path:
   crosses 400 um of repeaters (one of 209.5 ps) to the AXI4-Lite block.
 
 Neither is a fault of the split tree; both are open.
+
+r27: detailed route and ECO
+---------------------------
+
+The detailed route of r27 went ahead at -222.7 ps, against the flow's own rule that routing starts
+only with timing nearly met, because the top had not been routed on the signed-off slice and its
+views, GDS and sign-off are needed to judge the rest of the top (grid, DRC, IR drop, LVS). The
+timing work went on at global route in scratch runs beside it (r28s below).
+
+The detailed route (flow of ``dec88b7``, 10,494 s on eight threads) ended at its 20th iteration with
+13 violations: four shorts, four metal spacing, three end-of-line keep-outs, one end-of-line spacing
+and one cut spacing.
+
+The ECO stage had never run on a top. Its first round on the extracted routed top read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Corner (extracted routed top)
+     - Worst setup
+     - Worst hold
+   * - slow
+     - -220.4 ps
+     - -13.9 ps
+   * - typical
+     - -31.0 ps
+     - -67.5 ps
+   * - fast
+     - +71.4 ps
+     - -109.0 ps
+
+with 1,786 slew misses (pins within 5% of a limit included, clock pins over 58 ps at typical) and
+the router's 13 violations. The round put in 360 hold buffers and 243 clock-pin and slew buffers
+(603 changed cells, 1,144 nets routed again). Its router then stopped twice on pins of untouched
+flops that had lost their access points (DRT-1231: ``g_strip[0].u_north_strip/req0_length[1]/SE``,
+then ``u_fill_router/u_read_skid/out_data[252]/SI``), ten minutes into each attempt; the third
+attempt passed pin access and showed 13,100 violations at 60% of its first iteration. With three
+rounds the stage would have routed the top three times while the hold misses that remain sit on
+paths whose setup fails, and by the stage's rule a miss left after the rounds stopped it, so the top
+could not get its views. The stage was stopped there and changed (commits ``31f9de7``, ``14701a3``, ``523ad6d``):
+
+- a design's ``eco.tcl`` may leave the last round's misses to sign-off (``eco_leave_misses``,
+  listed in ``reports/eco_left.txt``), and sets the number of rounds (``eco_rounds``), a padding of
+  the changed cells for the legalizer (``eco_padding``, sites on each side) and the router's
+  attempts (``eco_route_attempts``);
+- the top takes one round, one site of padding and eight attempts (``flow/erc_top/eco.tcl``); the
+  slice sets none of them. The padding's first run stopped the stage, since ``get_cells`` found only
+  427 of the 603 changed cells by name; each cell is now looked up by its exact name and the count
+  is reported. Rerun with the scripts of ``31f9de7`` and of ``523ad6d``, the slice's ECO, final stage and
+  views came out bit-identical to r26's (``8_eco.odb``, GDS, LEF, Liberty, netlists and DEF; the
+  SPEF differs in its date line only), so r26's sign-off stands;
+- the top's floorplan takes the slice's LEF as an order-only prerequisite: the slice's views count
+  by content through the floorplan's stamp, so rewriting identical views no longer rebuilds the top.
+
+r28s: r27's tree balanced again on global-route wires (scratch)
+----------------------------------------------------------------
+
+A probe session on r27's ``6_global_route.odb`` read the worst input path,
+``m_axi_arready`` into ``u_read_manager/g_queue[6].u_queue/read_pointer`` (-236.5 ps on
+global-route estimates): the budget's reference register
+(``g_strip[0].u_south_strip/fill_data[109]``) is clocked at 1,315.8 ps (late arrival) and the
+capturing register at 1,125.9 ps (early arrival), 190 ps apart. About 125 ps of that is the 5%
+derates on 1.25 ns of insertion, which no common-path credit takes back between a reference pin and
+a register; the rest is skew. The data path holds 172.3 ps of ``HB4xp67`` and 29.8 ps of ``BUFx4``
+put in for hold, and 89.5 ps of wire at 268 ps of slew into the queue.
+
+The clock arrivals of all 7,516 top registers were read on ``5_cts.odb`` (placement estimates,
+the tree stage's) and on ``6_global_route.odb`` (global-route estimates), slow corner: the mean
+went from 1,107 to 1,237 ps (``ctrl_clk``'s from 1,107.5 to 1,124.5 ps), and each register came 16 to 208 ps later, by where it lies: the north
+strip east of slice 4 by about 86 ps, the south strip between x 500 and 700 um (the read manager
+and the read skid) by 157 to 172 ps, the AXI4-Lite block at the west edge by 37 ps. A trunk stage
+took 33 ps on placement estimates and 38 to 40 ps on the global router's wires (7.7 against 11 ps of
+wire); the south runs down the channels kept their delay (7.2 against 7.5 ps); the root net of
+the south region of slice 4 went from 12 to 52 ps of wire.
+
+So the tree was balanced again after the first global route, in a scratch copy of the global route
+stage on r27's ``5_cts.odb``: every region and slice measured on the router's wires, delay buffers
+added to or taken from their chains, each round routed incrementally, then ``ctrl_clk`` matched to
+``clk`` and the port registers checked. It converged in four rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (global route, slow, before repair)
+     - r27
+     - r28s
+   * - Regions and slices
+     - 1,251.5 to 1,358.3 ps (106.8 ps)
+     - 1,332.0 to 1,359.1 ps (27.1 ps)
+   * - ``clk`` mean, ``ctrl_clk`` mean
+     - 1,236.7 ps, 1,124.5 ps
+     - 1,262.7 ps, 1,248.2 ps
+   * - Port registers outside 58.8 ps
+     - 
+     - 0 early, 2 late (of 846)
+   * - Worst setup, total negative slack
+     - -219.9 ps, -6,342.5 ps
+     - -294.2 ps, -27,321.0 ps
+   * - Worst hold
+     - 
+     - -73.4 ps
+
+The latest entry, the south region of slice 4 (1,358.3 ps with one delay buffer), set the target,
+so the other regions were delayed by about 80 ps. Setup got worse: 167 endpoints from
+``u_axil`` into ``u_control`` (the register bus, ``ctrl_clk`` into ``clk``, -7.1 ns in all) and 165
+from ``u_reset_sync`` into ``u_control`` (-8.5 ns) now fail. Before the balance ``ctrl_clk`` arrived
+112 ps before ``clk`` on the router's wires, since its tree at the west edge changed little
+from the tree stage, and those paths (about 800 ps of wire and logic from the west edge) lived on
+that skew; matched to ``clk`` they do not fit. The read manager's own worst path
+(``g_queue[6].u_queue/read_pointer`` in the south region of slice 5 into ``split_pending`` in that
+of slice 3, -294.2 ps) crosses regions through the arbiter with about 1.27 ns of logic and wire.
+
+The balance on routed wires is therefore not taken into the flow as it stands. What it showed: the
+register bus and the reset's distribution from the die centre are long paths of their own, which
+the top's floorplan and placement have to shorten; the read manager spans three clock regions; and
+every port path carries about 125 ps of derate pessimism from the top's insertion, so a faster
+trunk pays on every port. A scratch tree with 120 um trunk steps (r28t) stopped in its region
+balance (``no load to delay on slice_trunk_3_1_net``) and was not pursued in this run.
+
