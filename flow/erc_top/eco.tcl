@@ -5,11 +5,14 @@
 # still filled and its views and GDS are written.
 set eco_leave_misses 1
 
-# One round: r27's first round on the routed top had 1,786 slew misses (pins within 5% of a limit
-# included) and -109.0 ps of hold at the fast corner; the hold misses that remain after a round sit
-# on paths whose setup fails, and a round reroutes everything it touched, so later rounds would
-# mend little while the top's timing is open.
-set eco_rounds 1
+# No round for now. r27's first round on the routed top had 1,786 slew misses (pins within 5% of a
+# limit included) and -109.0 ps of hold at the fast corner. With its 603 changed cells and 1,144
+# rerouted nets the router, in two runs of the stage, spent 36 and 40 minutes without ending its first
+# iteration (13,100 violations at 60% in the first run), stopping on pins without access points
+# (DRT-1231) in the first attempts of each run. While the top's setup fails by over 200 ps
+# its first pass through sign-off takes the routed top as it is, with every miss listed in
+# reports/eco_left.txt; the padding and attempts below serve when rounds are taken again.
+set eco_rounds 0
 
 # r27's first round placed 603 new and resized cells among the top's locked cells, and the router
 # stopped twice (DRT-1231) on pins of untouched flops (an SE and an SI pin), each time on another
