@@ -265,6 +265,16 @@ could not get its views. The stage was stopped there and changed (commits ``31f9
 - the top's floorplan takes the slice's LEF as an order-only prerequisite: the slice's views count
   by content through the floorplan's stamp, so rewriting identical views no longer rebuilds the top.
 
+The one-round stage (``523ad6d``) padded all 603 changed cells by one site; its router stopped again
+on ``g_strip[0].u_north_strip/req0_length[1]/SE`` in its first attempt, and in its second, 25 minutes
+in and past half its first iteration, on ``u_fill_router/u_read_skid/out_data[252]/SI``. With two
+runs of 36 and 40 minutes in the router that never ended a first iteration, the top's first pass
+takes no ECO round (``eco_rounds 0``, commit ``43cb3e6``): the stage measures, lists every miss in
+``reports/eco_left.txt`` (1,786 slew misses, hold -109.0 ps, 13 router violations), fills and writes
+``8_eco.odb`` (331 s). The final stage (663 s) read -224.2 ps of setup at SS on the extracted top,
+TNS -58,263.2 ps, 393 slews over their limits, and wrote the views and the GDS (176 child cells).
+Picture: ``erc_top_routed_r27.png``.
+
 r28s: r27's tree balanced again on global-route wires (scratch)
 ----------------------------------------------------------------
 
