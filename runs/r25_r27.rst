@@ -275,6 +275,40 @@ takes no ECO round (``eco_rounds 0``, commit ``43cb3e6``): the stage measures, l
 TNS -58,263.2 ps, 393 slews over their limits, and wrote the views and the GDS (176 child cells).
 Picture: ``erc_top_routed_r27.png``.
 
+r27's timing in sign-off and the own checks on its final views
+--------------------------------------------------------------
+
+``signoff run signoff/erc_top.toml --only timing`` (its own ``--out``, 35 minutes on six jobs, commit
+``43cb3e6``'s configuration; SIGNOFF PARTIAL, since only the timing group ran) on r27's final
+layout:
+
+- passed: parasitics, corners, sdc, constrained, exceptions;
+- slack open: setup -224.2 ps at SS (``m_axi_rdata[112]`` into ``u_fill_router/u_read_skid/out_data[112]``,
+  599 of 18,447 endpoints), -33.8 ps at TT (``m_axi_arready`` into the read manager's queues), +69.7 ps
+  at FF; hold -13.9 ps at SS (``g_strip[7].u_north_strip/credit1_return`` into ``u_router1``), -67.5 ps
+  at TT and -109.0 ps at FF (``u_axil/bus_write_data[24]`` into ``u_control/desc_base[621]``, 324 of
+  18,435 endpoints at FF); output setup -41.7 ps on ``scan_out[29]`` from ``u_slice6``;
+- clocks open: port skew 76.0 ps at SS against 58.8 ps (11 of 849 port registers, the read manager's
+  ``g_queue[2]`` at 1.296 ns against a mean of 1.220 ns), clock pin slew 167.9 ps at TT against 60 ps
+  (65 of 7,441 pins, the read manager's ``g_queue[1]``); insertion 1.220 ns at SS (``ctrl_clk``
+  1.100 ns), skew 173.8 ps;
+- electrical open: 393 pins over the slew limit at SS, 279 at TT, 409 at FF (worst 680.8 ps against
+  320 ps at ``wire18308/A``).
+
+Against r22's run (on r18's slice): port skew 108.9 -> 76.0 ps (578 -> 11 registers over), clock pin
+slew 220.4 -> 167.9 ps (105 -> 65 pins), setup -207.7 -> -224.2 ps, hold at FF -50.0 -> -109.0 ps,
+slews 358 -> 393 at SS. The hold at FF is the register bus from ``u_axil`` (``ctrl_clk``) into
+``u_control`` (``clk``): ``ctrl_clk`` arrives 120 ps before ``clk`` at SS (1.100 against 1.220 ns)
+and 160 ps before it at FF (0.637 against 0.797 ns), against the tree stage's match within 30 ps on
+placement estimates.
+
+Flat timing (``make flat-timing``, both levels' final netlists and SPEF in ``sta``): slow func setup
+-244.4 ps (618 endpoints) and hold -13.9 ps; slow shift hold -13.9 ps; fast func hold -109.0 ps (319
+endpoints); fast shift hold -36.6 ps (55 endpoints); it fails, as it must on these figures. The plan
+check on r27's routed database (``make check-plan-top PLAN_DB=build/flow/erc_top/8_eco.odb``) passed:
+die 1,145.2 x 229.2 um (aspect 4.997), channels 11.664 um, placed utilization 84.2%, pins 1,772 north,
+330 south, 182 west, three top chains of 3,663, 3,677 and 101 flops.
+
 r28s: r27's tree balanced again on global-route wires (scratch)
 ----------------------------------------------------------------
 
