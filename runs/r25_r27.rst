@@ -307,7 +307,17 @@ Flat timing (``make flat-timing``, both levels' final netlists and SPEF in ``sta
 endpoints); fast shift hold -36.6 ps (55 endpoints); it fails, as it must on these figures. The plan
 check on r27's routed database (``make check-plan-top PLAN_DB=build/flow/erc_top/8_eco.odb``) passed:
 die 1,145.2 x 229.2 um (aspect 4.997), channels 11.664 um, placed utilization 84.2%, pins 1,772 north,
-330 south, 182 west, three top chains of 3,663, 3,677 and 101 flops.
+330 south, 182 west, three top chains of 3,663, 3,677 and 101 flops. The scan shift simulation on
+r27's final netlist (``make scan-shift-top``) passed: 35 chains (the top's three and the slices'
+32), 3,877 shift cycles, 0 mismatches.
+
+``signoff run --only placement,macros,grid,routing`` (own ``--out``, 21 minutes on four jobs):
+placement, macros and grid pass; routing is open with the detailed route's 13 violations, all in one
+spot of the south edge, x 583.8 to 585.9 um and y 1.9 to 6.0 um, in the read skid's corner beside
+the south region of slice 4: two M2 shorts (one with ``clknet_leaf_9_clk_ungated_south_u_slice4_net``),
+two M3 shorts to VDD, four M3 spacing (three against VDD and VSS), three M2 end-of-line keep-outs,
+one M2 end-of-line spacing and one V3 cut spacing; no open among 37,857 signal nets. r22's one
+router violation lay at (584.7, 2.7) um, the same spot.
 
 r28s: r27's tree balanced again on global-route wires (scratch)
 ----------------------------------------------------------------
