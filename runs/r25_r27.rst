@@ -302,7 +302,8 @@ slews 358 -> 393 at SS. The hold at FF is the register bus from ``u_axil`` (``ct
 and 160 ps before it at FF (0.637 against 0.797 ns), against the tree stage's match within 30 ps on
 placement estimates.
 
-Flat timing (``make flat-timing``, both levels' final netlists and SPEF in ``sta``): slow func setup
+Flat timing (``make flat-timing`` on commit ``43cb3e6``, as the plan check and the scan shift below, both levels' final netlists and SPEF in
+``sta``): slow func setup
 -244.4 ps (618 endpoints) and hold -13.9 ps; slow shift hold -13.9 ps; fast func hold -109.0 ps (319
 endpoints); fast shift hold -36.6 ps (55 endpoints); it fails, as it must on these figures. The plan
 check on r27's routed database (``make check-plan-top PLAN_DB=build/flow/erc_top/8_eco.odb``) passed:
@@ -311,7 +312,8 @@ die 1,145.2 x 229.2 um (aspect 4.997), channels 11.664 um, placed utilization 84
 r27's final netlist (``make scan-shift-top``) passed: 35 chains (the top's three and the slices'
 32), 3,877 shift cycles, 0 mismatches.
 
-``signoff run --only placement,macros,grid,routing`` (own ``--out``, 21 minutes on four jobs):
+``signoff run --only placement,macros,grid,routing`` (own ``--out``, 21 minutes on four jobs,
+commit ``ab416c6``'s configuration):
 placement, macros and grid pass; routing is open with the detailed route's 13 violations, all in one
 spot of the south edge, x 583.8 to 585.9 um and y 1.9 to 6.0 um, in the read skid's corner beside
 the south region of slice 4: two M2 shorts (one with ``clknet_leaf_9_clk_ungated_south_u_slice4_net``),

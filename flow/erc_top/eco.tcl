@@ -16,7 +16,9 @@ set eco_rounds 0
 
 # r27's first round placed 603 new and resized cells among the top's locked cells, and the router
 # stopped twice (DRT-1231) on pins of untouched flops (an SE and an SI pin), each time on another
-# pin, ten minutes into each attempt: the new cells now keep a site free on each side, and the
-# router gets eight attempts.
+# pin, ten minutes into each attempt. The new cells keep a site free on each side and the router
+# gets eight attempts; with the padding the router still stopped on the same SE pin
+# (g_strip[0].u_north_strip/req0_length[1]) in its first attempt, so the padding alone does not
+# cure it.
 set eco_padding 1
 set eco_route_attempts 8
