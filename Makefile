@@ -151,7 +151,8 @@ drc-macro-pins-fault: final-top
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/no_pins --fault no-pins; test $$? = 1
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/narrow_pins --fault narrow-pins; test $$? = 1
 
-SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top drc-macro-pins
+SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top drc-macro-pins \
+  signoff-slice-eco eco-count-slice scan-shift-slice-eco
 signoff:
 	$(MAKE) -k THREADS=$(THREADS) $(SIGNOFF_PARTS)
 
@@ -237,7 +238,7 @@ ECO_SLICE_SDC := $(ECO_SLICE_BUILD)/erc_slice.func.sdc
 ECO_SLICE_SCRIPTS := $(FLOW_SLICE_BACKEND) flow/erc_slice/routing.tcl flow/eco_functional.tcl flow/eco_patch.py \
   flow/scan_restitch.tcl flow/extract.tcl flow/sdc/erc_slice_eco.func.sdc
 
-.PHONY: eco-slice-route eco-final-slice eco-count-slice eco-count-slice-fault scan-shift-slice-eco signoff-slice-eco
+.PHONY: eco-slice-route eco-final-slice eco-count-slice eco-count-slice-fault scan-shift-slice-eco signoff-slice-eco signoff-slice-eco-run
 # The patched netlist is remade through its own content stamp and copied only when it changed.
 $(ECO_SLICE_BUILD)/synth.v: FORCE
 	@$(MAKE) --no-print-directory eco-synth-slice
@@ -286,9 +287,13 @@ eco-count-slice-fault: eco-final-slice
 scan-shift-slice-eco: eco-final-slice
 	tests/scan/run.sh slice $(ECO_SLICE_BUILD)/erc_slice.v $(ECO_SLICE_BUILD)/reports/scan_chains_eco.txt
 
-signoff-slice-eco: eco-final-slice
+signoff-slice-eco-run: eco-final-slice
 	@mkdir -p build/signoff
-	$(SIGNOFF) run signoff/erc_slice_eco.toml -j $(THREADS) --out build/signoff/erc_slice_eco
+	@rm -f build/signoff/erc_slice_eco.status
+	$(SIGNOFF) run signoff/erc_slice_eco.toml -j $(THREADS) --out build/signoff/erc_slice_eco; echo $$? > build/signoff/erc_slice_eco.status
+
+signoff-slice-eco: signoff-slice-eco-run
+	@status=$$(cat build/signoff/erc_slice_eco.status) && echo "signoff erc_slice_eco: exit status $$status" && test "$$status" = 0
 
 # LANDING CHECKS
 # CI_CORES is the core count that the CI steps share (tests/ci_steps.py).

@@ -166,7 +166,7 @@ FLOW_SLICE_LEF := $(FLOW_SLICE_BUILD)/erc_slice.lef
 FLOW_SLICE_SLOW := $(FLOW_SLICE_BUILD)/erc_slice_slow.lib
 FLOW_SLICE_FAST := $(FLOW_SLICE_BUILD)/erc_slice_fast.lib
 FLOW_SLICE_VIEWS := $(FLOW_SLICE_LEF) $(FLOW_SLICE_SLOW) $(FLOW_SLICE_FAST) $(FLOW_SLICE_BUILD)/erc_slice.gds
-FLOW_TOP_BACKEND := $(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/backend.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC)
+FLOW_TOP_BACKEND := $(FLOW_PNR_SCRIPTS) flow/erc_top/settings.tcl flow/erc_top/backend.tcl flow/erc_top/paths.tcl $(FLOW_TOP_SDC) $(FLOW_TOP_SHIFT_SDC)
 
 $(FLOW_STAMPS)/synth-top: FORCE
 	$(call content_stamp,$(FLOW_TOP_RTL) $(FLOW_SYNTH_SCRIPTS) flow/erc_top/settings.tcl,$(FLOW_TOP_RTL))
