@@ -290,6 +290,11 @@ signoff-slice-eco: eco-final-slice
 	@mkdir -p build/signoff
 	$(SIGNOFF) run signoff/erc_slice_eco.toml -j $(THREADS) --out build/signoff/erc_slice_eco
 
+# HAND-OFF VIEWS
+# Each revision's views of a level go to build/views/REVISION/LEVEL with a manifest of their
+# checksums (doc/integration.rst).
+include flow/views.mk
+
 # LANDING CHECKS
 # CI_CORES is the core count that the CI steps share (tests/ci_steps.py).
 CI_CORES ?= 15
