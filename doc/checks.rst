@@ -143,12 +143,15 @@ checks above. So were the top's goals, which only the full sign-off run judges n
    * - Scan shift simulation on a bad input
      - ``make scan-shift-fault``
      - by hand
+   * - Hand-off views: manifest and SDC read-back, each on a bad input
+     - ``make views-manifest-fault``, ``views-sdc-fault``
+     - by hand
    * - Murphi models
      - ``make model``
      - by hand
 
 Other targets: ``make place-slice``, ``cts-slice``, ``global-route-slice``, ``route-slice``,
 ``eco-slice``, ``final-slice`` and the same for the top (the flow; ``THREADS`` sets the thread count, 4
-by default, and is part of each stage's inputs, so keep it fixed; the check targets too). Results go
-to ``build/``.
+by default, and is part of each stage's inputs, so keep it fixed; the check targets too), and ``make
+views`` for the hand-off views of both revisions (``doc/integration.rst``). Results go to ``build/``.
 

@@ -39,7 +39,7 @@ if {$::env(VIEW_STEP) eq "write"} {
   set handle [open $::env(VIEW_SLACKS) w]
   foreach line $slacks { puts $handle [join $line " "] }
   close $handle
-  puts "view sdc: [file tail $::env(VIEW_SDC)] written, [llength $slacks] slack lines kept"
+  puts "view sdc: [file tail $::env(VIEW_SDC)] written, slacks kept at [llength $ports] ports"
   exit
 }
 
@@ -62,4 +62,4 @@ foreach want $expected got $slacks {
 if {[llength $differences]} {
   error "[file tail $::env(SDC)]: [llength $differences] slacks differ from the flow SDC's, first: [lrange $differences 0 4]"
 }
-puts "view sdc: [file tail $::env(SDC)] gives the flow SDC's slacks at [llength $slacks] ports and design figures"
+puts "view sdc: [file tail $::env(SDC)] gives the flow SDC's slacks at [llength $ports] ports and the design's four figures"
