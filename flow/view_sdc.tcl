@@ -9,7 +9,8 @@ read_constraints $::env(SDC)
 read_spef $out_dir/$design.spef
 
 # SLACKS
-# The worst setup and hold slack through every port, and of the whole design, at the slow corner.
+# The worst setup and hold slack of the whole design, through every port and at every register data
+# pin, at the slow corner.
 set slacks {}
 foreach {check delay} {setup max hold min} {
   lappend slacks [list design_worst_$check [sta::time_sta_ui [sta::worst_slack_cmd $delay]]]
@@ -17,10 +18,13 @@ foreach {check delay} {setup max hold min} {
 }
 set ports {}
 foreach port [get_ports *] { lappend ports [list [get_full_name $port] $port] }
-foreach entry [lsort -index 0 $ports] {
-  lassign $entry name port
-  lappend slacks [list $name [get_property $port slack_max] [get_property $port slack_min]]
+set data_pins {}
+foreach pin [all_registers -data_pins] { lappend data_pins [list [get_full_name $pin] $pin] }
+foreach entry [concat [lsort -index 0 $ports] [lsort -index 0 $data_pins]] {
+  lassign $entry name object
+  lappend slacks [list $name [get_property $object slack_max] [get_property $object slack_min]]
 }
+set counts "[llength $ports] ports and [llength $data_pins] register data pins"
 
 proc same_value {first second} {
   if {$first eq $second} {
@@ -39,7 +43,7 @@ if {$::env(VIEW_STEP) eq "write"} {
   set handle [open $::env(VIEW_SLACKS) w]
   foreach line $slacks { puts $handle [join $line " "] }
   close $handle
-  puts "view sdc: [file tail $::env(VIEW_SDC)] written, slacks kept at [llength $ports] ports"
+  puts "view sdc: [file tail $::env(VIEW_SDC)] written, slacks kept at $counts"
   exit
 }
 
@@ -62,4 +66,4 @@ foreach want $expected got $slacks {
 if {[llength $differences]} {
   error "[file tail $::env(SDC)]: [llength $differences] slacks differ from the flow SDC's, first: [lrange $differences 0 4]"
 }
-puts "view sdc: [file tail $::env(SDC)] gives the flow SDC's slacks at [llength $ports] ports and the design's four figures"
+puts "view sdc: [file tail $::env(SDC)] gives the flow SDC's slacks at $counts and the design's worst and total"
