@@ -244,9 +244,12 @@ $(ECO_SLICE_BUILD)/synth.v: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(ECO_BUILD)/flow/erc_slice/synth.v $@ || cp $(ECO_BUILD)/flow/erc_slice/synth.v $@
 
-$(ECO_SLICE_SDC): $(FLOW_SLICE_SDC) flow/sdc/erc_slice_eco.func.sdc
+# Rewritten only when its content changes, since a fresh checkout is newer than the ECO database and
+# a date rule would rerun the ECO stage.
+$(ECO_SLICE_SDC): FORCE
 	@mkdir -p $(@D)
-	cat $^ > $@
+	@cat $(FLOW_SLICE_SDC) flow/sdc/erc_slice_eco.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FLOW_STAMPS)/eco-functional-slice: FORCE
 	$(call content_stamp,$(ECO_SLICE_SCRIPTS),THREADS=$(THREADS))
