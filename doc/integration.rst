@@ -107,9 +107,10 @@ them. Each applies to inputs and outputs alike.
      - 940
      - ``ctrl_clk``
 
-- Every delay counts from the mean clock arrival at the block's port registers. The flow SDC picks the
-  register nearest that mean on the extracted tree at the slow corner, and the written SDC names its
-  clock pin with ``-reference_pin`` on every port delay. The same pin serves every corner. The port
+- Every delay counts from the mean clock arrival at the block's port registers. The flow SDC stands
+  for that mean by the clock pin of one register, chosen on the extracted tree at the slow corner,
+  and the written SDC names that pin with ``-reference_pin`` on every port delay. The same pin serves
+  every corner. The port
   registers themselves are held within 5% of the period (58.8 ps) of the mean, and r26's slice had
   36.1 ps at SS in sign-off.
 - The minimum delay is 0 ps on every port. Each input is driven by ``BUFx4_ASAP7_75t_R`` and each
