@@ -245,9 +245,12 @@ $(ECO_SLICE_BUILD)/synth.v: FORCE
 	@mkdir -p $(@D)
 	@cmp -s $(ECO_BUILD)/flow/erc_slice/synth.v $@ || cp $(ECO_BUILD)/flow/erc_slice/synth.v $@
 
-$(ECO_SLICE_SDC): $(FLOW_SLICE_SDC) flow/sdc/erc_slice_eco.func.sdc
+# Rewritten only when its content changes, since a fresh checkout is newer than the ECO database and
+# a date rule would rerun the ECO stage.
+$(ECO_SLICE_SDC): FORCE
 	@mkdir -p $(@D)
-	cat $^ > $@
+	@cat $(FLOW_SLICE_SDC) flow/sdc/erc_slice_eco.func.sdc > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
 $(FLOW_STAMPS)/eco-functional-slice: FORCE
 	$(call content_stamp,$(ECO_SLICE_SCRIPTS),THREADS=$(THREADS))
@@ -294,6 +297,11 @@ signoff-slice-eco-run: eco-final-slice
 
 signoff-slice-eco: signoff-slice-eco-run
 	@status=$$(cat build/signoff/erc_slice_eco.status) && echo "signoff erc_slice_eco: exit status $$status" && test "$$status" = 0
+
+# HAND-OFF VIEWS
+# Each revision's views of a level go to build/views/REVISION/LEVEL with a manifest of their
+# checksums (doc/integration.rst).
+include flow/views.mk
 
 # LANDING CHECKS
 # CI_CORES is the core count that the CI steps share (tests/ci_steps.py).
