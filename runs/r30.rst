@@ -153,3 +153,62 @@ Its placement (ideal clocks, SS) is better than r29's at every step:
 ``erc_top_placed_r30c_centre.png`` shows r30c's placement in the same colours: the control registers
 along the north strip from x 345 to 700 um and down the two channels beside slice 3, the routers at
 the centre, the read manager and the fill router in their boxes.
+
+r30c's global route stage ended after the landing of its record (7,229 s on 8 threads, exit 0). Its
+repairs made the top worse:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (global route, SS)
+     - Before the repairs
+     - After them
+   * - Worst setup, TNS
+     - -146.5 ps, -2,072.8 ps
+     - -232.7 ps, -45,657.2 ps
+   * - Slew violations
+     - 1,456
+     - 1,121
+   * - Overflow
+     - 654
+     - 1,046
+   * - Worst hold (FF)
+     - -142.9 ps (1,171 endpoints)
+     - -75.8 ps
+
+The hold repair placed 2 buffers and resized 9 cells (RSZ-0064), since each further buffer broke
+setup on the same skid inputs. The worst setup path after the repairs runs from ``m_axi_rdata[172]``
+into ``u_fill_router/u_read_skid/out_data[172]``, through three ``HB4xp67`` cells that the tree stage
+placed (139.8, 165.1 and 132.0 ps at SS). The budget counts from ``clk``'s mean arrival, 1,261.3 ps
+on the global router's wires against 1,082.8 ps at the tree stage, while the skid's clock pin, which
+the tree stage had put within the 58.8 ps window of that mean, read 1,110.9 ps. The clock tree's estimate therefore moves by up to 178 ps from
+one stage to the next, and by different amounts in different parts of the die. r27's arrivals read
+the same way (``flow/erc_top/paths.tcl`` on r27's ``5_cts.odb`` and on its final database with
+extracted wires, SS):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Columns (143 um each)
+     - Tree stage
+     - Extracted
+     - Difference
+   * - 0 and 1 (west)
+     - 1,094.4 to 1,116.1 ps
+     - 1,211.4 to 1,240.9 ps
+     - +112.2 to +124.8 ps
+   * - 2 and 3
+     - 1,107.0 to 1,114.5 ps
+     - 1,235.9 to 1,274.9 ps
+     - +127.6 to +160.4 ps
+   * - 4 to 7 (east)
+     - 1,096.1 to 1,111.4 ps
+     - 1,162.1 to 1,208.9 ps
+     - +58.4 to +97.5 ps
+
+A tree balanced on the tree stage's estimates is thus about 100 ps out of balance between the west
+and the east half once routed, and the port budgets, which count from the mean, move with it. r31
+routes clock nets on M6 and M7 alone and estimates them on M6, to take them out of the crowded lower
+layers where r29's detours were found.

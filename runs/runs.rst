@@ -305,10 +305,10 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - erc_top
      - 6
      - r30 without the control box, floorplan to global route; not routed
-     - +5.9 after placement (r29: +6.0); -179.2 at the tree stage, +2.4 after its repair (r29: -57.5); -146.5 at global route before repair (r29: -289.5); the global route's hold repair had not ended at landing
-     - -4,118.3 at the tree stage; -2,072.8 at global route before repair (r29: -13,326.3)
-     - overflow 654 before the repairs (r29: 79)
-     - ``ctrl_clk`` 3.1 ps from ``clk`` at SS at the tree stage; 1,171 hold endpoints at global route (worst -142.9 ps at FF, the read skid's inputs)
+     - +5.9 after placement (r29: +6.0); -179.2 at the tree stage, +2.4 after its repair (r29: -57.5); -146.5 at global route before repair (r29: -289.5), -232.7 after it
+     - -4,118.3 at the tree stage; -2,072.8 at global route before repair (r29: -13,326.3), -45,657.2 after it
+     - overflow 654 before the repairs (r29: 79), 1,046 after them
+     - ``ctrl_clk`` 3.1 ps from ``clk`` at SS at the tree stage; 1,171 hold endpoints at global route (worst -142.9 ps at FF, the read skid's inputs), -75.8 ps after a repair that placed 2 buffers (RSZ-0064) in 7,229 s for the whole stage; ``clk`` mean 1,082.8 ps at the tree stage, 1,261.3 ps at global route (SS)
    * - eco27
      - erc_top
      - 6
