@@ -171,6 +171,97 @@ puts "eco placement: [llength $added] new cells, $fillers_removed fillers taken 
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# PORT BUFFERS
+# An input that the base left unread (req0_spare) has no port buffer, and the patch's loads on it
+# get one beside the pin, as every other input has.
+set_parasitic_estimates
+set buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || ![dict exists $touched [$net getName]]} continue
+  if {![llength [$net getITerms]]} continue
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $row_step)}]
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer \
+    -location [list $x $y] -buffer_name eco_port_buffer -net_name eco_port_net]
+  lappend buffers [sta::sta_to_db_inst $buffer]
+  puts "eco ports: [get_full_name $buffer] buffers input [$bterm getName]"
+}
+
+# SLEW OF PATCHED NETS
+# A new load can join a base net at its root, far from the branch of the base's buffering that
+# serves its place. r26's first ECO joined two new gates to reset_n at the reset synchronizer, and
+# the net's far pins read 377.3 and 344.6 ps against the 320 ps limit at SS. Each patched net over a
+# limit on placement estimates gets a buffer beside its driver that drives the new loads, so that
+# the base's part of the net keeps its load.
+estimate_parasitics -placement
+sta::redirect_string_begin
+report_check_types -max_slew -violators -no_line_splits -digits 1
+set text [sta::redirect_string_end]
+set new_names {}
+foreach inst $added { dict set new_names [$inst getName] 1 }
+set slow_nets {}
+foreach {- name} [regexp -all -line -inline {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text] {
+  set net [[[sta::sta_to_db_pin [get_pins $name]] getNet] getName]
+  if {[dict exists $touched $net] && $net ni $slow_nets} { lappend slow_nets $net }
+}
+foreach name $slow_nets {
+  set loads {}
+  set driver ""
+  foreach iterm [[$block findNet $name] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[dict exists $new_names [$inst getName]]} {
+      lappend loads [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  if {![llength $loads] || $driver eq ""} {
+    puts "eco slew: $name is over a limit on placement estimates but has no new load to buffer"
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set buffer [insert_buffer -net [get_nets $name] -load_pins $loads -buffer_cell $port_buffer \
+    -location [list $x $y] -buffer_name eco_slew_buffer -net_name eco_slew_net]
+  lappend buffers [sta::sta_to_db_inst $buffer]
+  puts "eco slew: [get_full_name $buffer] drives the [llength $loads] new loads of $name"
+}
+if {[llength $buffers]} {
+  # Fill is taken out around each buffer, wider than around the new cells, since the strips along
+  # the pins are full.
+  foreach buffer $buffers {
+    lassign [$buffer getLocation] x y
+    set row [expr {$y / $row_step}]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+      lassign [$inst getLocation] fx fy
+      if {abs($fy / $row_step - $row) <= 3 * $window_rows && abs($fx - $x) <= 3 * $window_x} {
+        odb::dbInst_destroy $inst
+        incr fillers_removed
+      }
+    }
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $buffers} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  lappend added {*}$buffers
+}
+puts "eco slew: [llength $slow_nets] patched nets over a slew limit, [llength $buffers] buffers"
+
 foreach inst $added {
   foreach net [lmap iterm [$inst getITerms] {$iterm getNet}] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }

@@ -9,14 +9,13 @@ odb = "build/flow/eco/erc_slice/8_eco.odb"
 gds = "build/flow/eco/erc_slice/erc_slice.gds"
 
 # The base layout the ECO starts from. Its ports, pin shapes, outline, placed cells and clock tree
-# stay. The exceptions are the fill taken out around the new cells, the new register on its clock
-# leaf, and the 24 gates of the arbiter and lookup stage that the patch leaves without loads.
+# stay. The exceptions are the new register on its clock leaf and the 24 gates of the arbiter and
+# lookup stage that the patch leaves without loads.
 [frozen]
 start = "build/flow/erc_slice/8_eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = []
 except = [
-  "FILLER_*",
   "u_control/u_miss_table/port1_hold$_SDFF_PN0_",
   "u_control/u_arbiter/_322_",
   "u_control/u_arbiter/_323_",
@@ -43,7 +42,7 @@ except = [
   "u_control/u_lookup/_606_",
   "u_control/u_lookup/_607_",
 ]
-reason = "functional ECO (port 0 reserve): fill is taken out around the new cells and placed again, the new register port1_hold joins a leaf of the ungated clock, and the patch removes the gates that no longer drive anything"
+reason = "functional ECO (port 0 reserve): the new register port1_hold joins a leaf of the ungated clock, and the patch removes the gates that no longer drive anything"
 
 # Scan chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread.
 [[inserted]]
