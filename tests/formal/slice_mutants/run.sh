@@ -1,6 +1,6 @@
 #!/bin/sh
 # Proves slice mutants 95 and 102 equivalent to the RTL (slice_mutant_shadow.sv).
-#   run.sh OUT_DIR            fails unless sby reports PASS
+#   run.sh OUT_DIR            fails unless sby reports PASS for every invariant
 #   run.sh --fault OUT_DIR    mutant 102's register loads the unregistered install entry, which runs one
 #                             row ahead after a grant; fails unless sby reports FAIL
 set -eu
@@ -24,15 +24,32 @@ if [ $fault = 1 ]; then
   grep -q 'u_miss_table.install_entry;' "$out/src/slice_mutant_shadow.sv" || { echo "slice mutant proof: fault not applied"; exit 1; }
 fi
 
+# One sby task per invariant, each with its own time-out
 cd "$out/src"
-status=0
-timeout 7200 sby -f -d "$out/proof" slice_mutant_shadow.sby > "$out/sby.log" 2>&1 || status=$?
-verdict=$(cat "$out/proof/status" 2>/dev/null | awk '{print $1}')
-tail -n 3 "$out/sby.log"
+if [ $fault = 1 ]; then
+  tasks=fault
+else
+  tasks=$(sby --dumptasks slice_mutant_shadow.sby | grep '^check')
+fi
+[ -n "$tasks" ] || { echo "slice mutant proof: no sby tasks"; exit 1; }
+failed=0
+for task in $tasks; do
+  status=0
+  start=$(date +%s)
+  timeout 1200 sby -f -d "$out/$task" slice_mutant_shadow.sby "$task" > "$out/$task.log" 2>&1 || status=$?
+  verdict=$(awk '{print $1}' "$out/$task/status" 2>/dev/null || true)
+  echo "$task: ${verdict:-none} (sby status $status, $(( $(date +%s) - start )) s)"
+  if [ $fault = 0 ]; then
+    [ "$status" = 0 ] && [ "$verdict" = PASS ] || failed=1
+  else
+    [ "$verdict" = FAIL ] || failed=1
+  fi
+done
+
 if [ $fault = 0 ]; then
-  [ "$status" = 0 ] && [ "$verdict" = PASS ] || { echo "slice mutant proof: FAIL (sby status $status, verdict '${verdict:-none}')"; exit 1; }
+  [ $failed = 0 ] || { echo "slice mutant proof: FAIL"; exit 1; }
   echo "slice mutant proof: PASS"
 else
-  [ "$verdict" = FAIL ] || { echo "slice mutant proof, fault: not refuted (sby status $status, verdict '${verdict:-none}')"; exit 1; }
+  [ $failed = 0 ] || { echo "slice mutant proof, fault: not refuted"; exit 1; }
   echo "slice mutant proof, fault: refuted as expected"
 fi

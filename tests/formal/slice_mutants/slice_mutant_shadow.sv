@@ -5,6 +5,9 @@
 // register that equals the RTL's in every install write cycle therefore changes no output.
 module slice_mutant_shadow
   import erc_pkg::*;
+#(
+  parameter int CHECK = 0               // the invariant asserted by this run
+)
 (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -106,10 +109,11 @@ module slice_mutant_shadow
   end
 
   // INVARIANTS
-  // The proof is by induction. The entries between the install and allocate pointers are distinct
-  // and in the state their pointer says, a ready install head is the entry at the install pointer,
-  // and the entry being installed stays INSTALLING until its write. With these, each mutant register
-  // equals the RTL's in the two cycles after a grant.
+  // The entries between the install and allocate pointers are distinct and in the state their
+  // pointer says, a ready install head is the entry at the install pointer, and the entry being
+  // installed stays INSTALLING until its write. With these, each mutant register equals the RTL's in
+  // the two cycles after a grant.
+  localparam int CHECKS = 21;             // one sby task each
   localparam logic [2:0] PENDING = 3'd1;
   localparam logic [2:0] SENT = 3'd2;
   localparam logic [2:0] FILLED = 3'd3;
@@ -138,54 +142,65 @@ module slice_mutant_shadow
   assign computing = u_control.u_install.compute_stage;
   assign writing = u_control.u_install.write_stage;
 
-  // The invariants and both mutant registers are asserted as one property, so that the proof can
-  // take all of them as its induction hypothesis.
-  logic holds;
+  logic [CHECKS-1:0] invariant;
   always_comb begin
-    holds = filled <= sent && sent <= allocated && allocated <= 4'd8;
+    invariant = '1;
+
+    // Pointers and slots
+    invariant[0] = filled <= sent && sent <= allocated && allocated <= 4'd8;
     for (int s = 0; s < ENTRIES; s++) begin
       if (slot_offset[s] < filled) begin
-        holds &= u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == FILLED;
+        invariant[1+s] = u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == FILLED;
       end else if (slot_offset[s] < sent) begin
-        holds &= u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == SENT;
+        invariant[1+s] = u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == SENT;
       end else if (slot_offset[s] < allocated) begin
-        holds &= u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == PENDING;
+        invariant[1+s] = u_control.u_miss_table.state[u_control.u_miss_table.order[s]] == PENDING;
       end
       for (int r = 0; r < s; r++) begin
         if (slot_offset[s] < allocated && slot_offset[r] < allocated) begin
-          holds &= u_control.u_miss_table.order[s] != u_control.u_miss_table.order[r];
+          invariant[9] &= u_control.u_miss_table.order[s] != u_control.u_miss_table.order[r];
         end
       end
     end
-    holds &= !(computing && writing);
+
+    // Install head and sequence
+    invariant[10] = !(computing && writing);
     if (head_held) begin
-      holds &= filled != '0;
-      holds &= u_control.u_miss_table.head_entry == u_control.u_miss_table.order[install_slot];
-      holds &= !u_control.u_miss_table.errors[u_control.u_miss_table.head_entry];
-      holds &= u_control.install_head_set
-               == u_control.u_miss_table.hashes[u_control.u_miss_table.head_entry][SET_W-1:0];
+      invariant[11] = filled != '0;
+      invariant[12] = u_control.u_miss_table.head_entry == u_control.u_miss_table.order[install_slot];
+      invariant[13] = !u_control.u_miss_table.errors[u_control.u_miss_table.head_entry];
+      invariant[14] = u_control.install_head_set
+                      == u_control.u_miss_table.hashes[u_control.u_miss_table.head_entry][SET_W-1:0];
     end
     if (computing) begin
-      holds &= u_control.u_miss_table.installing_entry == u_control.u_miss_table.head_entry;
-      holds &= u_control.u_install.set == u_control.install_head_set;
+      invariant[15] = u_control.u_miss_table.installing_entry == u_control.u_miss_table.head_entry;
+      invariant[16] = u_control.u_install.set == u_control.install_head_set;
     end
     if (computing || writing) begin
-      holds &= u_control.u_miss_table.state[u_control.u_miss_table.installing_entry] == INSTALLING;
+      invariant[17] = u_control.u_miss_table.state[u_control.u_miss_table.installing_entry] == INSTALLING;
     end
     if (u_control.u_miss_table.replay_active) begin
-      holds &= u_control.u_miss_table.state[u_control.u_miss_table.replay_entry] == REPLAY;
+      invariant[18] = u_control.u_miss_table.state[u_control.u_miss_table.replay_entry] == REPLAY;
     end
 
-    // MUTANTS
-    // Both registers are read only in install write cycles.
+    // Mutants, read only in install write cycles
     if (writing) begin
-      holds &= mutant_set == u_control.u_install.set;
-      holds &= mutant_installing_entry == u_control.u_miss_table.installing_entry;
+      invariant[19] = mutant_set == u_control.u_install.set;
+      invariant[20] = mutant_installing_entry == u_control.u_miss_table.installing_entry;
     end
   end
 
+  // CHECK
+  // Each run asserts one invariant and assumes all of them one cycle earlier. The conjunction is
+  // inductive, but smtbmc with yices did not decide it as one assertion in 30 minutes, while each
+  // invariant alone takes seconds. Assuming the earlier cycle is sound: in the first cycle in which
+  // some invariant fails, all of them held in the cycle before, so the run that asserts it fails.
+  logic held;
+  always_ff @(posedge clk) held <= !started || &invariant;
+
   always_comb begin
-    if (started) assert (holds);
+    assume (held);
+    if (started) assert (invariant[CHECK]);
   end
 
 endmodule
