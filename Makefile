@@ -153,7 +153,7 @@ drc-macro-pins-fault: final-top
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/narrow_pins --fault narrow-pins; test $$? = 1
 
 SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top drc-macro-pins \
-  signoff-slice-eco eco-count-slice scan-shift-slice-eco
+  signoff-slice-eco eco-count-slice scan-shift-slice-eco formal-mutants
 signoff:
 	$(MAKE) -k THREADS=$(THREADS) $(SIGNOFF_PARTS)
 

@@ -103,8 +103,8 @@ Other checks
 ------------
 
 ``make signoff`` builds both levels to GDS and runs ``signoff`` in full on the slice and then the
-top, followed by the register bus proof (``make formal-bus``, about 20 minutes), ``make equiv`` and the
-project's own checks on the final views: flat timing, the plan check on the routed databases, the
+top, the slice's functional ECO and its sign-off, followed by the register bus proof (``make formal-bus``,
+about 20 minutes), the mutant proof, ``make equiv`` and the project's own checks on the final views: flat timing, the plan check on the routed databases, the
 four-state simulation, the figures check and the scan shift simulation. It runs every part with
 ``make -k``, so each run and check reports even after another has failed, and it fails if any of them
 failed. ``make test-all`` runs the checks that need no layout and are not landing checks. The table
@@ -131,6 +131,18 @@ checks above. So were the top's goals, which only the full sign-off run judges n
    * - Register bus proof
      - ``make formal-bus``
      - ``make signoff``
+   * - Equivalence of slice mutants 95 and 102 under the fill rule (21 k-induction tasks, about 70 s)
+     - ``make formal-mutants``
+     - ``make signoff``
+   * - The same proof on a wrong register (refuted at step 264)
+     - ``make formal-mutants-fault``
+     - by hand
+   * - The slice's functional ECO: sign-off, cell count against the base, scan shift
+     - ``make signoff-slice-eco``, ``eco-count-slice``, ``scan-shift-slice-eco``
+     - ``make signoff``
+   * - ECO cell count on a bad input
+     - ``make eco-count-slice-fault``
+     - by hand
    * - Equivalence, four-state simulation, register bus proof and figures check, each on a bad
        input
      - ``make equiv-fault``, ``four-state-fault``, ``formal-bus-fault``, ``check-figures-fault``
