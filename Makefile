@@ -291,7 +291,8 @@ eco-count-slice-fault: eco-final-slice
 scan-shift-slice-eco: eco-final-slice
 	tests/scan/run.sh slice $(ECO_SLICE_BUILD)/erc_slice.v $(ECO_SLICE_BUILD)/reports/scan_chains_eco.txt
 
-signoff-slice-eco-run: eco-final-slice
+# The ECO revision's sign-off runs the patched testbench, with the reserve runs beside the base runs.
+signoff-slice-eco-run: eco-final-slice eco-tb
 	@mkdir -p build/signoff
 	@rm -f build/signoff/erc_slice_eco.status
 	$(SIGNOFF) run signoff/erc_slice_eco.toml -j $(THREADS) --out build/signoff/erc_slice_eco; echo $$? > build/signoff/erc_slice_eco.status

@@ -24,9 +24,9 @@
     "top": "erc_tb",
     "files": [
       "build/eco/rtl/top/*.sv",
-      "tb/erc_tb_pkg.sv",
-      "tb/erc_tb_memory.sv",
-      "tb/erc_tb.sv"
+      "build/eco/tb/erc_tb_pkg.sv",
+      "build/eco/tb/erc_tb_memory.sv",
+      "build/eco/tb/erc_tb.sv"
     ],
     "instance": "dut.u_slice0",
     "inc": [],
@@ -44,7 +44,12 @@
       "+test=flush",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reserve",
+      "+test=reserve_cases",
+      "+test=workload +reserve",
+      "+test=latency +reserve",
+      "+test=random +seed=3 +reserve"
     ],
     "timescale": "1ns/1ps"
   },

@@ -101,7 +101,7 @@
      axil_write(ADDR_CONFIG, 32'hFFFF_FFFF);
      read_expect(ADDR_CONFIG, {16'd0, 4'd2, 4'd8, 8'(LANES)});
      axil_write(12'h240, 32'hFFFF_FFFF);
-@@ -2801,7 +2834,7 @@
+@@ -2843,7 +2876,7 @@
      send_random(300);
      wait_cycles(100);
      pulse_reset(0, 1, 0.6);
@@ -110,7 +110,7 @@
      check_descriptors(0, 15);
      drain();
      check_counters();
-@@ -2904,7 +2937,7 @@
+@@ -2946,7 +2979,7 @@
          wait_cycles(1);
        end
        if (kind != 1) begin
@@ -119,7 +119,7 @@
        end
        drain();
      end
-@@ -2977,7 +3010,7 @@
+@@ -3019,7 +3052,7 @@
            fail($sformatf("transfer %0d lost in a reset of rst_n alone", id));
          end
          if (done && k >= 8) begin
@@ -128,7 +128,7 @@
              fail($sformatf("CTRL read across a reset returned %h", axil_value[id]));
            end
            if (!clk_domain && axil_value[id] != descriptor_word(shadow_descriptor[15], 2)) begin
-@@ -3002,7 +3035,7 @@
+@@ -3044,7 +3077,7 @@
            check_descriptors(1, 3);
            read_expect(desc_address(15, 0), descriptor_word(shadow_descriptor[15], 0));
            read_expect(desc_address(15, 2), descriptor_word(shadow_descriptor[15], 2));
@@ -137,7 +137,7 @@
          end
          drain();
        end
-@@ -3024,7 +3057,7 @@
+@@ -3066,7 +3099,7 @@
      longint closed_until;
      flush_accepts.delete();
      flush_watch = 1;
@@ -146,7 +146,7 @@
      axil_wait(id, done);
      closed_from = axil_answered_at[id] + 8;
      closed_until = -1;
-@@ -3095,7 +3128,7 @@
+@@ -3137,7 +3170,7 @@
      send_random(200);
      wait_cycles(60);
      flush();
@@ -155,7 +155,7 @@
      drain();
  
      // every row cached before the flush is fetched again
-@@ -3141,7 +3174,7 @@
+@@ -3183,7 +3216,7 @@
      axil_write(desc_address(3, 1), 32'h0300_0000);
      axil_write(desc_address(3, 2), 32'h0000_1000);
      memory_settings(5, 40, 90, 90);
@@ -164,7 +164,7 @@
      axil_write(desc_address(3, 0), 32'h0000_000B);
      wait_flush_done();
      foreach (slow[i]) begin
-@@ -3156,7 +3189,7 @@
+@@ -3198,7 +3231,7 @@
  
      // a flush with nothing in flight, then a disabled block that keeps its ports closed
      flush();
@@ -173,7 +173,7 @@
      send_random(20);
      wait_cycles(100);
      if (outstanding_total != 0) begin
-@@ -3267,12 +3300,972 @@
+@@ -3309,12 +3342,972 @@
      check_idle_status();
    endtask
  
@@ -1146,7 +1146,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      random_state = mix64(64'(seed) ^ 64'h5EED);
      u_memory.random_state = mix64(64'(seed) ^ 64'hFAB1);
-@@ -3302,6 +4295,8 @@
+@@ -3344,6 +4337,8 @@
        "flush": test_flush();
        "errors": test_errors();
        "random": test_random();
