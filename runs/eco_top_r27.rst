@@ -61,5 +61,44 @@ step is to find the failing pins before the router does (the router's own pin ac
 the routed database, is the check to try), and to give the round far fewer changed cells than
 r27's 603 in one corner, which r30's regions are meant to do.
 
-``flow/erc_top/eco.tcl`` now asks for one round and stops the router after iteration 6, so that a
-round on a routed top ends with its leftovers listed for sign-off; this has not yet run to its end.
+eco27g: the round routed from the guides
+----------------------------------------
+
+Since the router reads every net's guides and works the whole die in its first iteration anyway, the
+round now takes the wires off every net before the router runs and keeps the guides, which the
+incremental global route renews for the touched nets (``flow/erc_top/eco.tcl``, a wrapper around
+``detailed_route`` that stays top-only until the slice's flow is run again). No pin is then read
+back behind another net's wire, and the round costs one detailed route of the whole top, up to
+iteration 20 as in the detailed route stage. eco27g ran it on a copy of r27's routed top on eight
+threads:
+
+::
+
+   route eco: 603 cells changed, 1144 nets routed again
+   route eco: wires of 37264 nets taken out; 38408 nets have guides; the router routes from them
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Iteration
+     - r27's detailed route
+     - eco27g
+     - eco27g's time
+   * - 0
+     - 26,341
+     - 29,013
+     - 41.7 min (r27: 40.1)
+   * - 1
+     - 3,855
+     - 3,886
+     - 53.1 min (r27: 47.5)
+   * - 2
+     - 2,796
+     - 2,832
+     - 14.5 min (r27: 12.2)
+
+No pin lost its access point. In iteration 3 the kernel killed the router when the machine's memory
+ran out (19.9 GB for the router, beside a slice ECO route and a sign-off run), so the round was
+started again on the same copy; it had not ended at this landing. The round's bound is thus the
+detailed route stage's own time, r27's 10,494 s to iteration 20 on eight threads.

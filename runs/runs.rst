@@ -317,6 +317,30 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - not reached
      - 6,332 router violations at 60% of the second attempt's first iteration
      - DRT-1231 with nothing changed; three attempts, stopped; ``eco_top_r27.rst``
+   * - r31
+     - erc_top
+     - 6
+     - r30c's placement with clock nets on M6 and M7, tree stage and global route; stopped in the global route's hold repair
+     - -175.4 at the tree stage, +0.1 after its repair; -182.3 at global route before repair
+     - -10,248.4 at global route before repair
+     - overflow 714 before the repairs
+     - ``clk`` mean 1,021.4 ps at the tree stage (SS); 873 hold endpoints at global route (worst -135.1 ps at FF); ``r31.rst``
+   * - e1
+     - erc_slice
+     - 6
+     - functional ECO on r26's routed slice, to GDS and views; sign-off stopped after its failures
+     - +27.2 on extracted wires; S1 loop +330.0 (r26: +362.8)
+     - 0
+     - 0 router violations in one attempt (2,636 s)
+     - 147 cells changed (limit 200); sign-off failed frozen (an except entry matching nothing), electrical (2 slews, no port buffer on ``req0_spare``) and bench (the frozen bench on the patched RTL); ``eco_slice.rst``
+   * - eco27g
+     - erc_top
+     - 6
+     - one ECO round on a copy of r27's routed top, every wire taken out and routed from the guides
+     - not reached
+     - not reached
+     - 29,013, 3,886 and 2,832 router violations after iterations 0 to 2 (41.7, 53.1 and 14.5 minutes)
+     - 603 changed cells, 1,144 nets; killed by the kernel when memory ran out in iteration 3, started again; ``eco_top_r27.rst``
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -344,6 +368,6 @@ are recorded in ``r25_r27.rst``: r26 ran on the flow of ``d267fc8`` (its ECO sta
 r27s on the tree stage of ``d267fc8`` and its global route stage in a scratch folder, and r27 on
 ``6e1383e`` (its detailed route on the flow of ``dec88b7``, its ECO and final stage on ``43cb3e6``); r27's full sign-off run is ``make signoff`` on commit ``81da803``. r28s ran a
 scratch copy of ``6e1383e``'s global route stage with the balance described in its record on r27's
-``5_cts.odb``; the copy is not in the flow. r29 ran the flow of ``8568d6c`` to global route in a build of its own, and r29b the same scratch stage on r29's ``5_cts.odb``; both are recorded in ``r29.rst``. r30 and r30c ran the flow of branch ``r30`` (commits ``12b4574`` to ``359fbed``, recorded in ``r30.rst``) in a build of their own; eco27 is recorded in ``eco_top_r27.rst``. Pictures:
+``5_cts.odb``; the copy is not in the flow. r29 ran the flow of ``8568d6c`` to global route in a build of its own, and r29b the same scratch stage on r29's ``5_cts.odb``; both are recorded in ``r29.rst``. r30 and r30c ran the flow of branch ``r30`` (commits ``12b4574`` to ``359fbed``, recorded in ``r30.rst``) in a build of their own; eco27 and eco27g are recorded in ``eco_top_r27.rst``, eco27g on the ECO stage of ``a62a503`` in a scratch folder. r31 ran the tree and global route stages of ``a62a503`` on r30c's placement (``r31.rst``). e1 ran the slice's ECO stage of ``16afdbe`` and its sign-off configuration of ``a62a503`` (``eco_slice.rst``). Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_top_global_route_r27.png`` (r27 at global route), ``erc_top_routed_r27.png`` (r27's final), ``erc_top_global_route_r29.png`` (r29 at global route), ``erc_top_placed_r30_centre.png`` and ``erc_top_placed_r30c_centre.png`` (r30 and r30c placed, the top's units in colour), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
