@@ -1,6 +1,5 @@
 # CLOCK TREE
-# Clock wires are estimated on M6, where they are routed (routing.tcl)
-set clock_wire_layer M6
+set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 20

@@ -4,13 +4,12 @@
 set route_adjustments {M2 0.3 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # CLOCK LAYERS
-# Clock nets route on M6 and M7 alone, which the grid leaves free but for its stacks (r30c's global
-# route used 14% and 1% of them). On M4 to M7 the router detoured clock nets through the crowded
-# south strip: r29's 94 um net clk_gates_south_u_slice4_net took 267 guide tiles, 162 on M4, and
-# read 72.9 ps of wire against 41.9 ps extracted; r30c's clk mean went from 1,082.8 ps at the tree
-# stage to 1,261.3 ps at global route (SS) while the read skid's leaf moved 28 ps. On M2 to M5,
-# r12's tree had lost up to 110 ps a buffer on resistive layers.
-set clock_layers M6-M7
+# Clock nets route on the upper layers, as the tree builder estimated them (M5). On M2 to M5 the
+# global router took r12's long clock nets down to resistive layers: one delay buffer of the tree
+# went from about 30 ps to 142.7 ps and hold read -143.6 ps on 2,159 endpoints; with M4 and M5 the
+# same database read -65.5 ps. r31 took them to M6 and M7 alone, estimated on M6, and read worse at
+# global route (-182.3 against r30c's -146.5 ps).
+set clock_layers M4-M7
 
 # DETAILED ROUTE
 # As in the slice, the router stops at iteration 20 and the stage after it lists what is left.
