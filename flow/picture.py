@@ -17,6 +17,7 @@ COLOURS = {
     "other": (60, 160, 80),
     "pin": (0, 0, 0),
     "region": (0, 0, 0),
+    "highlight": (255, 0, 255),
 }
 
 # The top's own units
@@ -95,6 +96,23 @@ for instance in instances:
     if x1 <= 0 or y1 <= 0 or x0 >= width or y0 >= height:
         continue
     image[max(0, y0):max(0, y1), max(0, x0):max(0, x1)] = colour_of(instance)
+
+# HIGHLIGHTED CELLS
+# HIGHLIGHT lists name fragments ("eco_ port1_hold"); matching cells are drawn on top, at least five
+# pixels wide, so that a few cells stay visible on a whole die.
+fragments = os.environ.get("HIGHLIGHT", "").split()
+highlighted = 0
+for instance in instances if fragments else []:
+    if not any(fragment in instance.getName() for fragment in fragments):
+        continue
+    highlighted += 1
+    box = instance.getBBox()
+    x = int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale)
+    y = height - int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale)
+    if 0 <= x < width and 0 <= y < height:
+        image[max(0, y - 2):y + 3, max(0, x - 2):x + 3] = COLOURS["highlight"]
+if fragments:
+    print(f"highlighted {highlighted} cells matching {' '.join(fragments)}")
 
 # PLACEMENT REGIONS, OUTLINED
 for region in block.getRegions():
