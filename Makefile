@@ -153,7 +153,7 @@ drc-macro-pins-fault: final-top
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/narrow_pins --fault narrow-pins; test $$? = 1
 
 SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top drc-macro-pins \
-  signoff-slice-eco eco-count-slice scan-shift-slice-eco formal-mutants
+  signoff-slice-eco eco-count-slice scan-shift-slice-eco eco-bench eco-trace formal-mutants
 signoff:
 	$(MAKE) -k THREADS=$(THREADS) $(SIGNOFF_PARTS)
 
@@ -291,7 +291,8 @@ eco-count-slice-fault: eco-final-slice
 scan-shift-slice-eco: eco-final-slice
 	tests/scan/run.sh slice $(ECO_SLICE_BUILD)/erc_slice.v $(ECO_SLICE_BUILD)/reports/scan_chains_eco.txt
 
-# The ECO revision's sign-off runs the patched testbench, with the reserve runs beside the base runs.
+# The ECO revision's sign-off runs the patched testbench, with the five reserve runs and seven of the
+# base runs, since sign-off takes at most twelve; make eco-bench runs all seventeen.
 signoff-slice-eco-run: eco-final-slice eco-tb
 	@mkdir -p build/signoff
 	@rm -f build/signoff/erc_slice_eco.status

@@ -37,14 +37,9 @@
       "+test=latency",
       "+test=formats",
       "+test=hot_row",
-      "+test=held_channel",
-      "+test=reset_axi",
-      "+test=reset_phases",
-      "+test=reset_transfers",
       "+test=flush",
       "+test=errors",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=reserve",
       "+test=reserve_cases",
       "+test=workload +reserve",
