@@ -137,8 +137,10 @@ checks above. So were the top's goals, which only the full sign-off run judges n
    * - The same proof on a wrong register (refuted at step 264)
      - ``make formal-mutants-fault``
      - by hand
-   * - The slice's functional ECO: sign-off, cell count against the base, scan shift
-     - ``make signoff-slice-eco``, ``eco-count-slice``, ``scan-shift-slice-eco``
+   * - The slice's functional ECO: sign-off (twelve bench runs), all seventeen ECO bench runs, cycle
+       traces against the frozen RTL with the bit clear, cell count against the base, scan shift
+     - ``make signoff-slice-eco``, ``eco-bench``, ``eco-trace``, ``eco-count-slice``,
+       ``scan-shift-slice-eco``
      - ``make signoff``
    * - ECO cell count on a bad input
      - ``make eco-count-slice-fault``
