@@ -51,12 +51,12 @@ out of the budget. The block's insertion from its clock pin:
      - SS
      - 246.4 to 436.2 ps in the Liberty view
      - none
-     - first ECO run, views
+     - e2 views
    * - ``erc_slice``, ECO
      - FF
      - 150.7 to 303.6 ps in the Liberty view
      - none
-     - first ECO run, views
+     - e2 views
    * - ``erc_top``
      - SS
      - 1,220 ps
@@ -76,10 +76,9 @@ out of the budget. The block's insertion from its clock pin:
   and no top has yet had its Liberty view written.
 - In r27 ``ctrl_clk`` arrives 120 ps before ``clk`` at SS and 160 ps at FF, against the 30 ps that the
   specification allows at the register bus. This is one of the top's open sign-off items.
-- The first ECO run is the slice's ECO stage on r26's routed database, run to its final views on
-  the flow of ``16afdbe`` (its stamps match that commit's scripts). It keeps the tree, and its
-  Liberty view moves by at most 0.7 ps. It has had no sign-off run, so it has no sign-off figure. The
-  top's ECO revision is not built.
+- e2 is the slice's ECO stage on r26's routed database, run to its final views on the flow of
+  ``a6cf728`` (``runs/eco_slice.rst``). It keeps the tree, and its Liberty view moves by at most 0.7 ps
+  from r26's (and by 0.1 ps from e1's, the first ECO run). The top's ECO revision is not built.
 
 Port timing
 -----------
@@ -254,7 +253,7 @@ its pattern inverted. In shift, ``scan_en`` and ``test_mode`` are high and both 
 inactive. The chain lengths of a build are listed in ``reports/scan_chains.txt`` of each level's
 build folder. In the ECO revision one chain of each slice and one ``clk`` chain of the top each hold
 one more flop (``port1_hold`` and ``port0_reserve``), which the ECO stage reports in
-``reports/scan_chains_eco.txt``. In the first ECO run the slice's chain 0 has 2,122 flops against
+``reports/scan_chains_eco.txt``. In e2 the slice's chain 0 has 2,122 flops against
 r26's 2,121, and the other three are unchanged. No top ECO chain exists yet.
 
 
@@ -314,8 +313,8 @@ macros, pins, clock tree and power grid kept. The cell names are the same in bot
      - With the bit set, a slice with six or more busy miss-merge entries takes no lookup from port 1
    * - Slice ``req0_spare``
      - Tied low at the top and not read, so it has no timing arc in the slice's Liberty view
-     - Driven by ``CTRL.port0_reserve`` in all eight slices, 600 ps input budget. It has no port
-       buffer and presents 16.6 fF in the slow view (first ECO run)
+     - Driven by ``CTRL.port0_reserve`` in all eight slices, 600 ps input budget, through a port
+       buffer that the ECO stage adds (e1, without it, presented 16.6 fF)
    * - Cells
      - As routed
      - At most 200 added or moved per slice and 100 at the top
@@ -438,7 +437,7 @@ layout that sign-off passed, in 8 minutes 43 seconds on one core:
   nowhere else, so the check sees a missing case analysis on a port without an input delay only at
   the port itself.
 
-``make views-slice-eco`` ran on commit ``1dbb74d`` (clean tree) on a copy of the first ECO run's
+``make views-slice-eco`` ran on commit ``1dbb74d`` (clean tree) on a copy of e1's
 final files, in 7 minutes 11 seconds on one core. It wrote 10 files, and both written SDCs gave the
 flow SDC's slacks at 710 ports and 26,271 register data pins (func at SS: setup +27.2 ps, hold +14.2
 ps). The LEF has the base's checksum (``23eeabdd...``), so the abstract is unchanged, and
