@@ -70,3 +70,71 @@ limit on placement estimates gets a buffer beside its driver for its new loads. 
 in a wider window around those buffers, since the strip along the pins is full (the first trial
 of the port buffer failed to legalize in a 3 um window). The ``FILLER_*`` entry is gone from
 ``[frozen]``.
+
+e2: port buffer and slew buffer
+-------------------------------
+
+e2 ran the stage of commit ``a6cf728`` in a build folder of its own holding copies of r26's slice,
+and its sign-off with the configuration of ``422552d`` (the patched testbench with twelve runs, the
+specification's most: the five reserve runs and seven base runs). The other five base runs pass in
+``make eco-bench`` (17 of 17, and the model replay agrees on its 12 cases), and ``make eco-trace``
+finds the ECO revision's traces identical to the base's with the bit clear.
+
+::
+
+   eco ports: eco_port_buffer6767 buffers input req0_spare
+   eco slew: eco_slew_buffer6768 drives the 2 new loads of reset_n
+   eco routing: 229 nets routed again
+   eco routing: detailed route took 2081 s in 1 attempts, 0 violations left
+   eco count: 149 cells added, removed, resized or moved, within the limit of 200
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r26 (base)
+     - e1
+     - e2
+   * - Cells added, removed (limit 200 in all)
+     -
+     - 123, 24
+     - 125, 24
+   * - Slews over the limit at SS (final stage)
+     - 0
+     - 2
+     - 0
+   * - Setup, SS (extracted)
+     - +27.2 ps
+     - +27.2 ps
+     - +27.2 ps
+   * - Hold, FF (the ECO stage, extracted)
+     -
+     - +5.0 ps
+     - +4.3 ps
+   * - S1 loop, SS (extracted)
+     - +362.8 ps
+     - +330.0 ps
+     - +332.4 ps
+   * - Scan shift on the netlist
+     - PASS
+     - PASS
+     - PASS (chains of 2,122, 2,117, 2,130, 2,112)
+
+The allocate term costs the S1 loop 30.4 ps of its slack, and the loop keeps 272 ps above the
+plan's 60 ps. ``runs/erc_slice_eco_e2.png`` shows the slice with its 125 new cells (``eco_cell_*``,
+``eco_gate_1``, the two buffers and ``port1_hold``) in magenta: the patch sits in the control
+block's west column, and the slew buffer beside the reset synchronizer at the south edge.
+
+e2's sign-off (``signoff run signoff/erc_slice_eco.toml``, 7 threads, 5,725 s) passed 29 checks,
+bench (12 runs), coverage, mutants, equiv, rtl, frozen, electrical, slack, lvs and drc among them,
+and failed only on the record of its figures::
+
+   error run: runs/signoff.csv has no row for erc_slice_eco: run once with --record, and commit it
+   SIGNOFF FAIL erc_slice_eco (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+Its frozen check counts against r26: 125 cells added, 24 removed, none resized or moved, 281 nets
+rerouted. Sign-off's slack reads +27.2 ps of setup at SS and +4.3 ps of hold at FF, and its mutant
+run catches 100% of the mutants and 90% in control logic. The figures
+were then recorded by a run of the checks that make them (``--only bench,size,placement,routing,
+power,slack,constrained,exceptions --record``); RECORDRESULT

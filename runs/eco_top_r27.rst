@@ -100,5 +100,51 @@ threads:
 
 No pin lost its access point. In iteration 3 the kernel killed the router when the machine's memory
 ran out (19.9 GB for the router, beside a slice ECO route and a sign-off run), so the round was
-started again on the same copy; it had not ended at this landing. The round's bound is thus the
-detailed route stage's own time, r27's 10,494 s to iteration 20 on eight threads.
+started again on the same copy. The second start routed to iteration 20 in 2 h 9 min 51 s (7,791 s,
+against the detailed route stage's 10,494 s for r27), with 3 violations left, and again no DRT-1231.
+The round is therefore bounded by one detailed route of the top.
+
+What the round repaired did not hold up on the extracted wires of its result (a scratch timing
+session on ``8_eco_round.odb`` and its SPEF, SS and FF):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - r27 routed
+     - After the round
+   * - Clock pins over 60 ps at TT
+     - 65 in sign-off (76 over the round's 58 ps target, worst 167.9 ps)
+     - 6 (worst 71.2 ps)
+   * - Pins over their slew limit at SS
+     - 393 in sign-off
+     - 1,591, of which 1,322 ``SE`` pins at 320 to 326 ps
+   * - Worst setup at SS
+     - -220.4 ps
+     - -894.0 ps
+   * - Worst hold at FF
+     - -109.0 ps
+     - -90.4 ps
+
+The stage stopped at its next check, since more than 1,000 pins were over their limit at SS
+(``route eco round 2: over 1000 pins within 100.0% of their slew limit at slow``). The worst path
+shows why:
+
+::
+
+   1   45.5 1087.1  728.7 2231.6 ^ u_read_manager/u_arbiter/hold22033/Y (HB4xp67_ASAP7_75t_R)
+   ...
+   1   46.9  140.0   41.5 2988.2 ^ u_read_manager/eco_slew_buffer21830/Y (BUFx4_ASAP7_75t_L)
+   1    1.3   40.1  210.6 3198.8 ^ u_read_manager/_1503_/Y (AND3x1_ASAP7_75t_SL)
+
+- The hold repair put an ``HB4xp67`` at the root of the arbiter's grant net (45.5 fF), which a
+  setup-critical path shares: 728.7 ps of delay at 1,087 ps of slew. Delay cells belong on the
+  branch to the register that needs them.
+- The slew repair gives each slow net one ``BUFx4`` beside its driver that takes every load, which
+  leaves the long wire in place. On the scan enable's fanout nets (pins at 304 to 320 ps before) it
+  pushed 1,322 pins just over the limit.
+
+The routing half of the round is settled; its repairs are not. Next: hold cells on the capturing
+branch only (``insert_buffer -load_pins`` per endpoint, with a setup guard), and slew repair that
+splits a net's loads by place instead of buffering the whole net.

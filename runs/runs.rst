@@ -337,10 +337,10 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - erc_top
      - 6
      - one ECO round on a copy of r27's routed top, every wire taken out and routed from the guides
-     - not reached
-     - not reached
-     - 29,013, 3,886 and 2,832 router violations after iterations 0 to 2 (41.7, 53.1 and 14.5 minutes)
-     - 603 changed cells, 1,144 nets; killed by the kernel when memory ran out in iteration 3, started again; ``eco_top_r27.rst``
+     - -894.0 after the round
+     - not read
+     - 3 router violations after iteration 20 (7,791 s); no DRT-1231
+     - 603 changed cells, 1,144 nets; killed once for memory and started again; after the round -894.0 ps at SS (a hold cell on a shared net), -90.4 ps hold at FF, 1,591 slews, 6 clock pins over 60 ps; ``eco_top_r27.rst``
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
