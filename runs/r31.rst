@@ -88,6 +88,13 @@ long single-load runs 2.5 to 4.5 times (``clk_gates_south_u_slice4_net`` 11.6 ag
 15.4 ps of wire against 5.6 ps. Where the arrivals moved most by column (``r30.rst``) was not traced
 to particular nets.
 
+The routed lengths in r27's final DEF explain part of it. The 60 um trunk steps
+``slice_trunk_main_8_net`` and ``slice_trunk_1_2_net`` carry 68.0 and 67.8 um of wire, 56 to 57 um of
+it on M4. The channel runs carry 125.5 to 162.2 um each on M4 to M7
+(``clk_gates_south_u_slice4_net``: 65.7 um on M4, 34.1 on M5, 22.8 on M6, 2.4 on M7), with a via stack
+at every change of layer. Longer wire, coupling to neighbours and the vias together make up the
+difference.
+
 The tree is therefore balanced on wire delays 1.3 to 4.5 times smaller than the extracted ones. The next attempt calibrates the clock wires' resistance and capacitance per micron from
 extraction and balances the tree on them, and judges the result on extracted wires rather than at
 global route.
