@@ -137,4 +137,5 @@ Its frozen check counts against r26: 125 cells added, 24 removed, none resized o
 rerouted. Sign-off's slack reads +27.2 ps of setup at SS and +4.3 ps of hold at FF, and its mutant
 run catches 100% of the mutants and 90% in control logic. The figures
 were then recorded by a run of the checks that make them (``--only bench,size,placement,routing,
-power,slack,constrained,exceptions --record``), which had not ended at this landing.
+power,slack,constrained,exceptions --record``), which passed those 8 checks and wrote 17 rows for
+``erc_slice_eco`` to ``runs/signoff.csv`` (the command's own record file).

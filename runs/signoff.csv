@@ -16,6 +16,23 @@ erc_slice,setup_slack_ns,0.027215
 erc_slice,synth_cells,38695
 erc_slice,timed_endpoints,36238
 erc_slice,wire_length_um,383816
+erc_slice_eco,bench_hit_latency_cycles,12
+erc_slice_eco,bench_workload_beats,26400
+erc_slice_eco,bench_workload_cycles,3303
+erc_slice_eco,bench_workload_rows,2400
+erc_slice_eco,cell_area_um2,6653.98
+erc_slice_eco,core_area_um2,26365.8
+erc_slice_eco,die_area_um2,26682.6
+erc_slice_eco,excepted_endpoints,4
+erc_slice_eco,exceptions,7
+erc_slice_eco,hold_slack_ns,0.004295
+erc_slice_eco,max_delays_ns,0.15
+erc_slice_eco,period_ns,1.176
+erc_slice_eco,power_mw,31.3477
+erc_slice_eco,setup_slack_ns,0.027215
+erc_slice_eco,synth_cells,38566
+erc_slice_eco,timed_endpoints,36242
+erc_slice_eco,wire_length_um,385655
 erc_top,bench_hit_latency_cycles,12
 erc_top,bench_workload_beats,26400
 erc_top,bench_workload_cycles,3303
