@@ -326,8 +326,7 @@ macros, pins, clock tree and power grid kept. The cell names are the same in bot
      - Unchanged
    * - Sign-off
      - Slice signed off (r26). Top not signed off (r27, ``SIGNOFF FAIL``)
-     - Slice e2: every check of ``signoff/erc_slice_eco.toml`` passed but the record of its figures,
-       so not yet signed off. Top not built
+     - Slice e2 signed off (``SIGNOFF PASS`` on ``f048d36``). Top not built
 
 The control bit is specified in the interface specification (ECO revision: port 0 reserve). For the
 chip's software:

@@ -139,3 +139,7 @@ run catches 100% of the mutants and 90% in control logic. The figures
 were then recorded by a run of the checks that make them (``--only bench,size,placement,routing,
 power,slack,constrained,exceptions --record``), which passed those 8 checks and wrote 17 rows for
 ``erc_slice_eco`` to ``runs/signoff.csv`` (the command's own record file).
+
+A full sign-off run on commit ``f048d36``, with those rows in place, then gave::
+
+   SIGNOFF PASS erc_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults

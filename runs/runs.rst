@@ -333,6 +333,14 @@ listed; after it, hold is read with the slow and fast corners loaded.
      - 0
      - 0 router violations in one attempt (2,636 s)
      - 147 cells changed (limit 200); sign-off failed frozen (an except entry matching nothing), electrical (2 slews, no port buffer on ``req0_spare``) and bench (the frozen bench on the patched RTL); ``eco_slice.rst``
+   * - e2
+     - erc_slice
+     - 6
+     - e1 with a port buffer on ``req0_spare`` and a slew buffer on ``reset_n``, to GDS and views
+     - +27.2 on extracted wires; S1 loop +332.4; hold +4.3 at FF in sign-off
+     - 0
+     - 0 router violations in one attempt (2,081 s)
+     - 149 cells changed (limit 200); ``SIGNOFF PASS`` (30 checks) on ``f048d36`` after its figures were recorded; ``eco_slice.rst``
    * - eco27g
      - erc_top
      - 6
@@ -368,6 +376,6 @@ are recorded in ``r25_r27.rst``: r26 ran on the flow of ``d267fc8`` (its ECO sta
 r27s on the tree stage of ``d267fc8`` and its global route stage in a scratch folder, and r27 on
 ``6e1383e`` (its detailed route on the flow of ``dec88b7``, its ECO and final stage on ``43cb3e6``); r27's full sign-off run is ``make signoff`` on commit ``81da803``. r28s ran a
 scratch copy of ``6e1383e``'s global route stage with the balance described in its record on r27's
-``5_cts.odb``; the copy is not in the flow. r29 ran the flow of ``8568d6c`` to global route in a build of its own, and r29b the same scratch stage on r29's ``5_cts.odb``; both are recorded in ``r29.rst``. r30 and r30c ran the flow of branch ``r30`` (commits ``12b4574`` to ``359fbed``, recorded in ``r30.rst``) in a build of their own; eco27 and eco27g are recorded in ``eco_top_r27.rst``, eco27g on the ECO stage of ``a62a503`` in a scratch folder. r31 ran the tree and global route stages of ``a62a503`` on r30c's placement (``r31.rst``). e1 ran the slice's ECO stage of ``16afdbe`` and its sign-off configuration of ``a62a503`` (``eco_slice.rst``). Pictures:
+``5_cts.odb``; the copy is not in the flow. r29 ran the flow of ``8568d6c`` to global route in a build of its own, and r29b the same scratch stage on r29's ``5_cts.odb``; both are recorded in ``r29.rst``. r30 and r30c ran the flow of branch ``r30`` (commits ``12b4574`` to ``359fbed``, recorded in ``r30.rst``) in a build of their own; eco27 and eco27g are recorded in ``eco_top_r27.rst``, eco27g on the ECO stage of ``a62a503`` in a scratch folder. r31 ran the tree and global route stages of ``a62a503`` on r30c's placement (``r31.rst``). e1 ran the slice's ECO stage of ``16afdbe`` and its sign-off configuration of ``a62a503``, e2 the stage of ``a6cf728`` with the sign-off of ``422552d`` and ``f048d36`` (``eco_slice.rst``). Pictures:
 ``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_top_global_route_r27.png`` (r27 at global route), ``erc_top_routed_r27.png`` (r27's final), ``erc_top_global_route_r29.png`` (r29 at global route), ``erc_top_placed_r30_centre.png`` and ``erc_top_placed_r30c_centre.png`` (r30 and r30c placed, the top's units in colour), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
