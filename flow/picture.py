@@ -98,8 +98,8 @@ for instance in instances:
     image[max(0, y0):max(0, y1), max(0, x0):max(0, x1)] = colour_of(instance)
 
 # HIGHLIGHTED CELLS
-# HIGHLIGHT lists name fragments ("eco_ port1_hold"); matching cells are drawn on top, at least five
-# pixels wide, so that a few cells stay visible on a whole die.
+# HIGHLIGHT lists name fragments ("eco_ port1_hold"); matching cells are drawn on top as five-pixel
+# squares, so that a few cells stay visible on a whole die.
 fragments = os.environ.get("HIGHLIGHT", "").split()
 highlighted = 0
 for instance in instances if fragments else []:
