@@ -344,8 +344,10 @@ Every valid and ready pair works as in AXI.
 - Valid never waits for ready. Ready may wait for valid.
 - Either side may hold ready low for any number of cycles.
 
-The block's readies and valids are register outputs gated with reset flops, so none of them depends
-combinationally on an input. Which resets gate the AXI4-Lite outputs is given under Resets below.
+The block's readies and valids are register outputs gated with reset flops. ``m_axi_arvalid``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are also gated by their reset pins, so each of them can fall
+combinationally from its own reset pin (Resets below). No handshake output depends combinationally on
+any other input.
 
 
 Lookups and responses
@@ -926,12 +928,44 @@ returns the count at one cycle and does not stop the counter.
 Resets
 ------
 
-A domain enters reset at the second rising edge of its clock after its pin falls and leaves it at the
-second rising edge after the pin rises. The minimum reset length is given under Resets in the
-specification. While a domain is in reset its handshake outputs are low, so no port takes a transfer,
-with two exceptions at the AXI4-Lite port. Its readies follow a reset of the ``clk`` domain one
-``ctrl_clk`` edge late, and ``BVALID`` and ``RVALID`` are gated by ``ctrl_rst_n`` only. Transfers
-completed before the domain entered reset belong to the traffic that the reset drops.
+The ``ctrl_clk`` domain enters reset at the second rising edge of ``ctrl_clk`` after ``ctrl_rst_n``
+falls and leaves it at the second rising edge after the pin rises. Its synchronous resets act from
+the edge after it enters reset up to and including the edge at which it leaves.
+
+The ``clk`` domain, slices included, takes its reset through a sequence stepped by ``ctrl_clk``, so
+that the AXI4-Lite port closes before any register behind it resets. Number the ``clk`` edges so that
+``ctrl_clk`` rises at the even ones. If ``rst_n`` falls between ``clk`` edges k and k+1, let c be the
+first ``ctrl_clk`` edge at or after ``clk`` edge k+3. If it rises between edges r and r+1, let d be the
+first ``ctrl_clk`` edge at or after edge r+3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - What happens
+   * - c
+     - Last ``ctrl_clk`` edge at which ``AWREADY``, ``WREADY`` and ``ARREADY`` can be high. A transfer
+       taken here is completed before the ``clk`` domain resets.
+   * - c+2
+     - ``AWREADY``, ``WREADY`` and ``ARREADY`` are low from this edge on.
+   * - c+4
+     - The ``clk`` domain enters reset. Its synchronous resets act from edge c+5.
+   * - d+4
+     - The ``clk`` domain leaves reset. Edge d+4 is the last at which its synchronous resets act.
+   * - d+6
+     - ``AWREADY``, ``WREADY`` and ``ARREADY`` can be high again from this edge on.
+
+For example, ``rst_n`` falling between edges 345 and 346 gives c = 348, the readies low from 350 and
+the ``clk`` resets acting from 353. Falling between 2160 and 2161 gives c = 2164, the readies low
+from 2166 and the resets acting from 2169. Rising between 1000 and 1001 gives d = 1004, the last
+reset edge 1008 and the readies high again from 1010.
+
+While a domain is in reset, the handshake outputs of its ports are low, so no port takes a transfer.
+``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are also low at every rising edge of their
+clock at which their own reset pin (``rst_n`` for the first, ``ctrl_rst_n`` for the other two) is low,
+from the fall of the pin on. Transfers completed before a domain entered reset belong to the traffic
+that the reset drops. The minimum reset length is given under Resets in the specification.
 
 .. list-table::
    :header-rows: 1
@@ -940,32 +974,30 @@ completed before the domain entered reset belong to the traffic that the reset d
    * - Reset
      - Outcome at the ports
    * - ``rst_n`` alone
-     - ``lk*_ready``, ``rsp*_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` go low. Lookups that were
-       taken and not answered are never answered, and a row being sent stops without its last beat. The
-       fabric's AXI4 port resets with ``rst_n``, so no read is outstanding across it and no beat from
-       before it is delivered. All registers take their reset values, so all
-       tables are disabled and ``CTRL.enable`` is 0. After the reset ``STATUS.initializing`` is 1 until
-       the sweep ends.
-   * - ``ctrl_rst_n`` alone
-     - The AXI4-Lite port's outputs go low and responses it owed are lost. A write that it took is either
-       applied whole or dropped, and no write appears that it did not take. Lookups, responses, AXI4
-       traffic, registers and tags are untouched.
+     - ``m_axi_arvalid`` goes low with the pin. ``lk*_ready``, ``rsp*_valid`` and ``m_axi_rready`` go
+       low when the ``clk`` domain enters reset. Lookups that were taken and not answered are never
+       answered, and a row being sent stops without its last beat. The fabric's AXI4 port resets with
+       ``rst_n``, so no read is outstanding across it and no beat from before it is delivered. All
+       registers take their reset values, so all tables are disabled and ``CTRL.enable`` is 0. After the
+       reset ``STATUS.initializing`` is 1 until the sweep ends.
+   * - ``ctrl_rst_n``
+       alone
+     - ``BVALID`` and ``RVALID`` go low with the pin, the readies when the domain enters reset, and
+       responses the port owed are lost. A write that it took is either applied whole or dropped, and no
+       write appears that it did not take. Lookups, responses, AXI4 traffic, registers and tags are
+       untouched.
    * - both
      - Both of the above. Everything resets.
 
 The AXI4-Lite port does not reset with ``rst_n`` alone.
 
-- ``AWREADY``, ``WREADY`` and ``ARREADY`` fall at the first ``ctrl_clk`` edge after the ``clk`` domain
-  enters reset, so a write (address and data) and a read can still be taken at that edge. Such a write
-  is dropped, and such a read returns the reset values.
-- The readies rise again at the first ``ctrl_clk`` edge after the ``clk`` domain leaves reset. A write
-  whose address was taken by the edge at which they fell and whose data is taken after the reset, or
-  the reverse, takes effect after the reset.
+- A write whose address and data were both taken at or before edge c takes effect before the ``clk``
+  domain resets, and a read taken by then returns the values before the reset. Every register then
+  takes its reset value.
+- A write whose address was taken by edge c and whose data is taken after the reset, or the reverse,
+  takes effect after the reset.
 - A response owed is still given, during the reset as well. ``BVALID`` and ``RVALID`` never fall before
   their handshake while ``ctrl_rst_n`` is high.
-- A read taken at or before the edge at which the ``clk`` domain enters reset returns the values before
-  the reset. A write taken by then either takes effect or is dropped. Either way every register then
-  takes its reset value, so the ports cannot show which.
 
 After either reset a port takes its first transfer when its ready rises. Lookups need ``CTRL.enable``
 = 1 first. Lookups taken while the slices sweep wait in the input queues and are answered after the

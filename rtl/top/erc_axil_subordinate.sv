@@ -2,7 +2,8 @@
 module erc_axil_subordinate (
   input  logic        ctrl_clk,
   input  logic        ctrl_rst_n,          // synchronized, ctrl_clk domain
-  input  logic        clk_rst_n,           // synchronized, clk domain
+  input  logic        ctrl_rst_pin_n,      // the pin, for the response valids only
+  input  logic        clk_port_open,       // clk domain out of reset, ctrl_clk register
 
   input  logic        s_axil_awvalid,
   output logic        s_axil_awready,
@@ -29,8 +30,9 @@ module erc_axil_subordinate (
   input  logic [31:0] bus_read_data        // clk-domain register
 );
 
-  logic        clk_domain_running;
   logic        port_enable;
+  logic        bvalid_offered;
+  logic        rvalid_offered;
 
   logic        awready_q;
   logic        wready_q;
@@ -59,23 +61,20 @@ module erc_axil_subordinate (
   logic [3:0]  unused_address_bits;
 
   // PORT ENABLE
-  // The readies also close while the clk domain is in reset. Its synchronized reset is taken by a
-  // ctrl_clk flop, a synchronous clk to ctrl_clk path, because gating the outputs with the clk
-  // flop itself would leave about 200 ps for that path after the 940 ps output delay. The port
-  // therefore closes at the first ctrl_clk edge after the clk domain enters reset. A response
-  // already owed is still offered, so BVALID and RVALID never fall without a handshake while
-  // ctrl_rst_n is high.
-  always_ff @(posedge ctrl_clk) begin
-    clk_domain_running <= clk_rst_n;
-  end
-
-  assign port_enable = ctrl_rst_n & clk_domain_running;
+  // The readies close while either domain is in reset. The clk domain's reset sequence closes the
+  // port before any clk register resets and opens it after they have all left reset.
+  // BVALID and RVALID are also gated by the ctrl_rst_n pin itself, so they are low at every edge
+  // at which it is low. The handshakes inside use the valids without the pin, so no register
+  // samples it.
+  assign port_enable = ctrl_rst_n & clk_port_open;
 
   assign s_axil_awready = awready_q & port_enable;
   assign s_axil_wready = wready_q & port_enable;
   assign s_axil_arready = arready_q & port_enable;
-  assign s_axil_bvalid = bvalid_q & ctrl_rst_n;
-  assign s_axil_rvalid = rvalid_q & ctrl_rst_n;
+  assign bvalid_offered = bvalid_q & ctrl_rst_n;
+  assign rvalid_offered = rvalid_q & ctrl_rst_n;
+  assign s_axil_bvalid = bvalid_offered & ctrl_rst_pin_n;
+  assign s_axil_rvalid = rvalid_offered & ctrl_rst_pin_n;
   assign s_axil_bresp = 2'b00;
   assign s_axil_rresp = 2'b00;
 
@@ -84,7 +83,7 @@ module erc_axil_subordinate (
   // are held, and the response one cycle after that, once the clk-domain register has been written.
   assign aw_handshake = s_axil_awvalid & s_axil_awready;
   assign w_handshake = s_axil_wvalid & s_axil_wready;
-  assign b_handshake = s_axil_bvalid & s_axil_bready;
+  assign b_handshake = bvalid_offered & s_axil_bready;
   assign write_issue = aw_full & w_full;
   assign aw_full_next = (aw_full | aw_handshake) & !write_issue;
   assign w_full_next = (w_full | w_handshake) & !write_issue;
@@ -126,7 +125,7 @@ module erc_axil_subordinate (
   // The clk domain registers the selected word every clk cycle, and the word is taken one
   // ctrl_clk cycle after the address.
   assign ar_handshake = s_axil_arvalid & s_axil_arready;
-  assign r_handshake = s_axil_rvalid & s_axil_rready;
+  assign r_handshake = rvalid_offered & s_axil_rready;
   assign rvalid_next = (rvalid_q & !r_handshake) | read_wait;
 
   always_ff @(posedge ctrl_clk) begin

@@ -4,6 +4,7 @@ module erc_read_manager
 (
   input  logic                          clk,
   input  logic                          rst_n,            // synchronized
+  input  logic                          rst_pin_n,        // the pin, for ARVALID only
   input  logic                          scan_en,
 
   input  logic [SLICES-1:0]             miss_valid,
@@ -40,6 +41,7 @@ module erc_read_manager
   logic                               split_pending;
   logic [1:0]                         split_len;
   logic                               ar_handshake;
+  logic                               ar_offered;
 
   // MISS QUEUES
   for (genvar s = 0; s < SLICES; s++) begin : g_queue
@@ -74,7 +76,7 @@ module erc_read_manager
   end
 
   // ARBITER
-  assign ar_handshake = m_axi_arvalid & m_axi_arready;
+  assign ar_handshake = ar_offered & m_axi_arready;
   assign advance = !ar_valid | m_axi_arready;
   assign take = advance & !split_pending & (head_valid != '0);
   assign pop = grant & {SLICES{take}};
@@ -129,7 +131,10 @@ module erc_read_manager
     end
   end
 
-  assign m_axi_arvalid = ar_valid & rst_n;
+  // ARVALID is also gated by the rst_n pin itself, so it is low at every edge at which the pin is
+  // low. The handshake inside uses the valid without the pin, so no register samples it.
+  assign ar_offered = ar_valid & rst_n;
+  assign m_axi_arvalid = ar_offered & rst_pin_n;
   assign m_axi_araddr = {ar_addr, 5'd0};
   assign m_axi_arid = ar_id;
   assign m_axi_arlen = {6'd0, ar_len};

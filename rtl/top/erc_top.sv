@@ -123,6 +123,9 @@ module erc_top
   output logic [1:0]            s_axil_rresp
 );
 
+  logic                                 pin_reset_n;          // rst_n synchronized to clk
+  logic                                 domain_reset_n;       // clk domain reset, after the port closes
+  logic                                 axil_port_open;
   logic                                 reset_n;              // clk domain, synchronized
   logic                                 ctrl_reset_n;         // ctrl_clk domain, synchronized
 
@@ -221,9 +224,26 @@ module erc_top
   logic [TOP_CHAINS-1:0]                unused_top_scan_in;
 
   // RESET SYNCHRONIZERS
-  erc_reset_sync u_reset_sync (
+  // The clk domain, slices included, takes its reset from the sequence and not from the pin, so
+  // that the AXI4-Lite port has closed before any register behind it resets.
+  erc_reset_sync u_pin_reset_sync (
     .clk         (clk),
     .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (pin_reset_n)
+  );
+
+  erc_reset_sequence u_reset_sequence (
+    .ctrl_clk       (ctrl_clk),
+    .test_mode      (test_mode),
+    .pin_reset_n    (pin_reset_n),
+    .domain_reset_n (domain_reset_n),
+    .port_open      (axil_port_open)
+  );
+
+  erc_reset_sync u_reset_sync (
+    .clk         (clk),
+    .reset_n_in  (domain_reset_n),
     .test_mode   (test_mode),
     .reset_n_out (reset_n)
   );
@@ -244,7 +264,8 @@ module erc_top
   erc_axil_subordinate u_axil (
     .ctrl_clk          (ctrl_clk),
     .ctrl_rst_n        (ctrl_reset_n),
-    .clk_rst_n         (reset_n),
+    .ctrl_rst_pin_n    (ctrl_rst_n),
+    .clk_port_open     (axil_port_open),
     .s_axil_awvalid    (s_axil_awvalid),
     .s_axil_awready    (s_axil_awready),
     .s_axil_awaddr     (s_axil_awaddr),
@@ -383,6 +404,7 @@ module erc_top
   erc_read_manager u_read_manager (
     .clk           (clk),
     .rst_n         (reset_n),
+    .rst_pin_n     (rst_n),
     .scan_en       (scan_en),
     .miss_valid    (strip_miss_valid),
     .miss_addr     (strip_miss_addr),
@@ -491,7 +513,7 @@ module erc_top
   // SLICES
   erc_slice u_slice0 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+0*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -538,7 +560,7 @@ module erc_top
 
   erc_slice u_slice1 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+1*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -585,7 +607,7 @@ module erc_top
 
   erc_slice u_slice2 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+2*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -632,7 +654,7 @@ module erc_top
 
   erc_slice u_slice3 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+3*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -679,7 +701,7 @@ module erc_top
 
   erc_slice u_slice4 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+4*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -726,7 +748,7 @@ module erc_top
 
   erc_slice u_slice5 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+5*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -773,7 +795,7 @@ module erc_top
 
   erc_slice u_slice6 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+6*SLICE_CHAINS +: SLICE_CHAINS]),
@@ -820,7 +842,7 @@ module erc_top
 
   erc_slice u_slice7 (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (domain_reset_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
     .scan_in     (scan_in[TOP_CHAINS+7*SLICE_CHAINS +: SLICE_CHAINS]),
