@@ -15,6 +15,11 @@ Clocks
 - ``clk`` (850 MHz, 1,176 ps) and ``ctrl_clk`` (425 MHz, 2,352 ps) come from the same source.
   ``ctrl_clk`` is ``clk`` divided by two, and its rising edges are aligned with every second rising edge
   of ``clk`` at the block's pins.
+- The block is timed for a ``ctrl_clk`` edge up to 25 ps before or after its ``clk`` edge at the pins, at
+  SS and at FF, in function and in shift. The specification's uncertainty (35 ps setup, 8 ps hold) is
+  for each clock's own jitter, so the constraints add the 25 ps to every path between the two clocks
+  (60 ps setup, 33 ps hold). A larger offset comes out of those paths' slack, and a write strobe lost
+  that way drops a register write that ``BRESP`` still reports as done.
 - No clock is asynchronous. Paths between the two clocks are timed as synchronous and have no
   synchronizers, so the two clocks must not drift apart or be stopped one without the other.
 - Both clocks must run while either reset is asserted.
@@ -117,8 +122,11 @@ them. Each applies to inputs and outputs alike.
 - The 5% derates act on the whole insertion of a port path, because the reference is not a point of
   the chip's tree. How this limits the top's insertion is derived in the port budget notes (Top
   clock insertion).
-- ``rst_n`` and ``ctrl_rst_n`` have no budget. The top bounds their wires to every synchronizer at
-  1,000 ps, and the slice its own at 150 ps.
+- ``rst_n`` and ``ctrl_rst_n`` have no budget. The top bounds the wire from each pin to its
+  synchronizer at 1,000 ps. The paths from each pin to the AXI valids that it gates get one period of
+  its clock less the port's output delay (536 ps to ``m_axi_arvalid``, 1,412 ps to ``s_axil_bvalid``
+  and ``s_axil_rvalid``). The slices take their reset from a top register, and each slice bounds its
+  own wire from ``rst_n`` to its synchronizer at 150 ps.
 - In shift mode every data port gets 2,000 ps at both levels.
 - Inside the top, the slice ports get the budgets derived in the port budget notes (Slice port
   budgets). In the ECO revision ``req0_spare`` gets 600 ps instead of the 200 ps of the other request
@@ -135,17 +143,17 @@ Resets
   that interface resets with it.
 - Both are active low and may be asserted and released asynchronously, because the block synchronizes
   both edges. Each must be held low for at least 4 ``ctrl_clk`` cycles (8 ``clk`` cycles), with both
-  clocks running. The specification derives this length (Resets, Minimum length), and it is the same
-  in both revisions.
-- The block's handshake outputs fall at the second rising edge of their clock after the reset pin falls.
-  ``m_axi_arvalid`` can therefore stay high for up to two ``clk`` edges after ARESETn falls, while the
-  fabric's port is already in reset. The fabric must ignore it then. The AXI4-Lite outputs behave the
-  same way on ``ctrl_clk`` after ``ctrl_rst_n`` falls.
-- ``rst_n`` alone does not reset the AXI4-Lite port. A response that the port owes is still given, and
-  one write and one read can still be taken at the first ``ctrl_clk`` edge after the ``clk`` domain
-  enters reset (the write is dropped, the read returns reset values). The interface specification gives
-  the exact outcome. Software should not write registers around such a reset, and should program the
-  tables again after it.
+  clocks running. The ``clk`` domain's reset is stepped by ``ctrl_clk``, so ``rst_n`` takes effect only
+  while ``ctrl_clk`` runs. The specification derives the length (Resets, Minimum length), and it is the
+  same in both revisions.
+- ``m_axi_arvalid`` is low from the fall of ``rst_n``, and ``s_axil_bvalid`` and ``s_axil_rvalid`` from
+  the fall of ``ctrl_rst_n``, as the AXI reset rule asks. The other handshake outputs fall when their
+  domain enters reset, a few edges later (interface specification, Resets).
+- ``rst_n`` alone does not reset the AXI4-Lite port. The port closes its readies before the ``clk``
+  domain resets and opens them after it has left reset. A write or read taken before they close
+  completes before the reset, and the registers then take their reset values. A transfer offered while
+  they are closed waits. A response that the port owes is still given. Software should program the
+  tables again after such a reset.
 
 
 Programming

@@ -681,28 +681,39 @@ Resets
 There are two reset pins, ``rst_n`` for the ``clk`` domain and ``ctrl_rst_n`` for the ``ctrl_clk``
 domain. Both are active low and asynchronous at the pins.
 
-- Each domain has an ``erc_reset_sync`` in the west strip, and each slice has its own, fed from the raw
-  ``rst_n`` through buffers. The synchronizer is two flops without asynchronous clear that sample the
-  pin, so both assertion and release are synchronized. In ``test_mode`` its output is the pin.
+- ``rst_n`` and ``ctrl_rst_n`` each have an ``erc_reset_sync`` in the west strip. The synchronizer is two
+  flops without asynchronous clear that sample the pin, so both assertion and release are
+  synchronized. In ``test_mode`` its output is its input.
+- The ``clk`` domain's reset is stepped by ``ctrl_clk`` in ``erc_reset_sequence``. Three ``ctrl_clk`` flops
+  without reset sample the synchronized ``rst_n`` in a row. The second one's output feeds a second
+  ``erc_reset_sync`` for the top's ``clk`` logic and the ``rst_n`` input of every slice, whose own
+  synchronizer takes it in the same way. In ``test_mode`` the sequence passes its input through.
+- The AXI4-Lite readies are ANDed with the three flops, so they close two ``ctrl_clk`` edges before the
+  ``clk`` synchronizers take the reset and open only after the ``clk`` domain has left it. A write taken
+  at the last open edge reaches its ``clk`` register at the fourth ``clk`` edge after it, one edge before
+  the first reset. The gate is taken from ``ctrl_clk`` flops because a gate straight from a ``clk``
+  register would leave about 200 ps for that path after the 940 ps output delay.
 - Control flops (valid bits, pointers, counters, credits, state machines) have a synchronous reset from
-  the synchronizer. Data flops have none, and no other logic sees the raw pin.
-- Every handshake output is its register ANDed with its domain's synchronized reset, both flop outputs,
-  so it changes only at a clock edge.
-- The AXI4-Lite readies are also ANDed with a ``ctrl_clk`` flop that samples the ``clk`` domain's
-  synchronized reset. They close at the first ``ctrl_clk`` edge after the ``clk`` domain enters reset
-  and reopen at the first one after it leaves. We gate from a ``ctrl_clk`` flop because a gate straight
-  from the ``clk`` register would leave about 200 ps for that path after the 940 ps output delay.
-- ``BVALID`` and ``RVALID`` are gated by the ``ctrl_clk`` domain's reset only, because AXI4 never lets a
-  VALID fall before its handshake. A response owed when the ``clk`` domain alone enters reset is still
-  given.
-- A domain enters reset at the second rising edge of its clock after its pin falls, and leaves it at the
-  second rising edge after the pin rises. Its handshake outputs are low in between, apart from the two
-  AXI4-Lite cases above.
+  their domain's synchronizer. Data flops have none.
+- Every handshake output is its register ANDed with its domain's synchronized reset, both flop outputs.
+  ``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are also ANDed with their reset pin
+  (``rst_n``, ``ctrl_rst_n``), so they are low at every edge at which the pin is low, as the AXI reset
+  rule asks. No register samples a pin outside the first synchronizer stage: the handshakes inside
+  use the valids without the pin gate.
+- ``BVALID`` and ``RVALID`` are not gated by the ``clk`` domain's reset, because AXI4 never lets a VALID
+  fall before its handshake while its ARESETn is high. A response owed when the ``clk`` domain alone
+  enters reset is still given.
+- The ``ctrl_clk`` domain enters reset at the second rising edge of ``ctrl_clk`` after its pin falls and
+  leaves it at the second after the pin rises. For the ``clk`` domain, with ``rst_n`` falling between
+  ``clk`` edges k and k+1 and c the first ``ctrl_clk`` edge at or after k+3, the readies are low from
+  c+2 and the domain enters reset at c+4. The interface specification (Resets) gives the edges of the
+  release too.
 
-The slices' synchronizers can release one cycle apart from the top's, because the raw reset reaches them
-through buffers. Nothing is sent to a slice until software opens the ports, so the difference does no
-harm. After its own release the control logic waits 16 cycles before it looks at the slices'
-``sweeping`` outputs, so ``STATUS.initializing`` reads 1 until every slice has finished its sweep.
+The slices' synchronizers can release one cycle apart from the top's if the sequence's wire to a slice
+misses its cycle, which the constraints time as an ordinary path. Nothing is sent to a slice until
+software opens the ports, so a difference would do no harm. After its own release the control logic
+waits 16 cycles before it looks at the slices' ``sweeping`` outputs, so ``STATUS.initializing`` reads 1
+until every slice has finished its sweep.
 
 .. list-table::
    :header-rows: 1
@@ -731,10 +742,14 @@ Either reset must be held low for at least 4 ``ctrl_clk`` cycles (8 ``clk`` cycl
 running.
 
 - For ``ctrl_rst_n``, the synchronizer needs two ``ctrl_clk`` edges to assert, and the synchronous resets
-  take effect at the third.
-- For ``rst_n``, the ``clk`` domain needs three ``clk`` edges in the same way, and the ``ctrl_clk`` flop
-  that gates the AXI4-Lite port must also sample the ``clk`` domain's reset.
-- Four ``ctrl_clk`` cycles cover both with at least one cycle to spare, so we use one figure for both.
+  take effect at the third. The pin gate holds ``BVALID`` and ``RVALID`` low meanwhile, and the pin must
+  stay low until the synchronized reset has cleared their registers, which two cycles cover.
+- For ``rst_n``, the ``clk`` domain enters reset at edge c+4, which is at most eight ``clk`` edges after the
+  pin falls (c is at most k+4). ``m_axi_arvalid`` is held low by the pin until then and by the
+  synchronized reset after it, so the pin must stay low for those eight edges, or an AR offered before
+  the reset could show again after the pin rises.
+- Eight ``clk`` cycles are four ``ctrl_clk`` cycles, so we use one figure for both. The ``clk`` domain is
+  then in reset for at least seven edges.
 
 
 Flush

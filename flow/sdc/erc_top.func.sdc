@@ -5,6 +5,15 @@ create_clock -name ctrl_clk -period 2352 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The block is timed for ctrl_clk rising up to 25 ps before or after its clk edge at the pins. The
+# specification's uncertainty is for each clock's own jitter and covers none of that offset, so the
+# paths between the two clocks carry it on top.
+set clock_pin_offset 25
+set_clock_uncertainty -setup [expr {35 + $clock_pin_offset}] -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup [expr {35 + $clock_pin_offset}] -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $clock_pin_offset}] -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold [expr {8 + $clock_pin_offset}] -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 # TEST CONTROLS
 # Functional mode: flops capture their functional inputs and every clock gate follows its enable.
 set_case_analysis 0 [get_ports scan_en]
@@ -73,10 +82,17 @@ set_multicycle_path -setup 2 -end -from $register_bus -to [get_clocks clk]
 set_multicycle_path -hold 1 -end -from $register_bus -to [get_clocks clk]
 
 # RESETS
-# Both resets are asynchronous and feed synchronizer first stages, in the top and in every slice.
-# They are given no reference pin, so they start at their clock's source and the bound below applies
-# to their wires alone. They have no hold check.
+# Both resets are asynchronous and feed synchronizer first stages in the west strip. The slices take
+# the clk domain's reset from the reset sequence's ctrl_clk register, a timed path. The pins are
+# given no reference pin, so they start at their clock's source and the bound below applies to their
+# wires alone. They have no hold check.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ctrl_clk 0 [get_ports ctrl_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]
+
+# Each reset pin also gates its interface's valids straight, as the AXI reset rule asks for them low
+# from the pin's fall. These paths get what a register of the clock would have to the port: its
+# period, less the port's output delay above.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports m_axi_arvalid]
+set_max_delay 2352 -ignore_clock_latency -from [get_ports ctrl_rst_n] -to [get_ports {s_axil_bvalid s_axil_rvalid}]

@@ -4,6 +4,13 @@ create_clock -name ctrl_clk -period 10000 [get_ports ctrl_clk]
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# The same offset of up to 25 ps between the two clocks at the pins as in function.
+set clock_pin_offset 25
+set_clock_uncertainty -setup [expr {35 + $clock_pin_offset}] -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -setup [expr {35 + $clock_pin_offset}] -from [get_clocks ctrl_clk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $clock_pin_offset}] -from [get_clocks clk] -to [get_clocks ctrl_clk]
+set_clock_uncertainty -hold [expr {8 + $clock_pin_offset}] -from [get_clocks ctrl_clk] -to [get_clocks clk]
+
 # TEST CONTROLS
 # Shift mode: every flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
