@@ -147,6 +147,9 @@ Resets
   the exact outcome. Software should not write registers around such a reset, and should program the
   tables again after it.
 
+The lookup engine and the pooling adders must reset with ``rst_n``, or drop their outstanding lookups
+and any row begun, because none of them is answered or finished after it.
+
 
 Programming
 ===========

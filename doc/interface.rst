@@ -402,11 +402,11 @@ first. Element ``j*LANES + i`` is in lane i of beat j.
      - 1
      - not defined
 
-``tag`` and ``port`` are valid on every beat. At six lanes four of the eight row formats end in a
+``tag`` and ``port`` are valid on every beat. At six lanes six of the eight row formats end in a
 partial beat. While ``rsps_valid`` is low the channel's payload keeps its last value, so a consumer's
 wires into the pooling adders do not toggle between rows. This holds in reset too, except that the
-edge before a reset and the reset's first edge can still load a beat, and the payload is not defined
-until the third edge after power-on.
+payload can still change at the edge at which the ``clk`` domain enters reset and at the next edge, and
+it is not defined until the third edge after power-on.
 
 .. list-table::
    :header-rows: 1
@@ -451,6 +451,8 @@ until the third edge after power-on.
 - Rows never interleave on a channel. Once a row's first beat is out, the channel sends only that row's
   beats until its last.
 - Rows of one channel leave in no fixed order relative to the lookups. The tag and port identify them.
+  A slice sends its rows in the order in which it issues them, and an entry's waiters replay in the
+  order in which they joined it.
 - The consumer may hold ``rsps_ready`` low for any time. The other channels and the AXI4 read channel
   keep running. The held channel's slice stops taking lookups once its queues fill, and the first lookup
   of a port for that slice then holds that port (see Lookup ports).
@@ -493,7 +495,8 @@ AXI4-Lite subordinate
 - Addresses are 12-bit byte addresses of 32-bit registers.
 - The subordinate holds one write and one read at a time. Once a write's address is taken, ``AWREADY``
   stays low until the write's ``B`` handshake, and ``WREADY`` does the same once its data is taken.
-  ``ARREADY`` stays low from a read's ``AR`` handshake until its ``R`` handshake. Reads and writes do not
+  ``ARREADY`` stays low from a read's ``AR`` handshake until its ``R`` handshake. Otherwise, and outside
+  the resets (Resets below), ``AWREADY``, ``WREADY`` and ``ARREADY`` are high. Reads and writes do not
   wait for each other.
 - ``AW`` and ``W`` may come in either order or together. Two ``ctrl_clk`` cycles after the later of the
   two handshakes, the register changes and ``BVALID`` rises, at the same edge.
@@ -701,7 +704,8 @@ Counters
 ``HITS(s)`` and ``MISSES(s)`` are 32-bit counters that wrap, reset to 0. Each lookup taken by a port
 counts once, in its slice, at its final S1 decision: a hit counts in ``HITS``, and an allocation or a
 merge counts in ``MISSES``. Waiter replays, error lookups and passes of a parked lookup that park again
-do not count.
+do not count. A read whose ``AR`` handshake is at or after the second ``clk`` edge after the end of that
+S1 cycle includes the count.
 
 
 Ports of erc_slice
@@ -899,7 +903,8 @@ table's format and base can change only while the table is disabled.
 - Disabling a table does not touch lookups already past the router. Later lookups for the table get one
   error beat each, and rows of the table stay cached.
 - A table whose format or base is rewritten without a flush between disabling and enabling it can hit on
-  rows cached under the old descriptor. The content of such a hit is not specified.
+  rows cached under the old descriptor. Such a hit is sent in the lookup's own format, and only its
+  element values are not specified.
 
 Flush
 -----
@@ -908,9 +913,10 @@ The ``CTRL`` write that starts a flush takes effect at the edge at which its ``B
 can still take a lookup at that edge and at the next ``clk`` edge, and from then on both ports are
 closed. ``lk*_ready`` rises again one ``clk`` cycle after ``STATUS.flush_busy`` clears, if
 ``CTRL.enable`` is 1 then. A write of ``CTRL`` with both bits set enables the ports and starts the
-flush, so the ports open when it ends. A flush written while the slices sweep after reset waits for the
-sweep. A flush written while ``STATUS.flush_busy`` is 1 is ignored, and the ``enable`` bit of that write
-still takes effect.
+flush, so the ports open when it ends. A flush written while the slices sweep after reset sets
+``STATUS.flush_busy`` and closes the ports at its write's edge, and waits for the sweep. A flush written
+while ``STATUS.flush_busy`` is 1 is ignored, and the ``enable`` bit of that write still takes effect.
+This includes a write that takes effect at the edge at which ``flush_busy`` clears.
 
 - Every lookup taken before the ports close is answered with data read before the sweep. If its
   channel is held, its row can leave after ``flush_busy`` clears.

@@ -760,8 +760,8 @@ it. Rows already in the row queues and lanes are not part of a slice's idle cond
 during and after the flush.
 
 A write of ``CTRL.flush`` while ``STATUS.flush_busy`` is 1 starts no second flush, but its ``enable``
-bit takes effect. A flush written during the sweep after reset starts when ``STATUS.initializing``
-clears.
+bit takes effect. A flush written while the slices sweep after reset sets ``STATUS.flush_busy`` and
+closes the ports at its write's edge, and waits for the sweep.
 
 
 Latency and throughput
@@ -814,11 +814,12 @@ ports can take.
   row's beats. Four slots therefore keep a channel busy for rows of two beats or more, and the shortest
   row at six lanes has three beats.
 
-Throughput is measured as beat occupancy of the response channels, ``beats / (8 * cycles)``, with a goal
-of at least 0.95. The testbench's run ``workload`` installs 24 rows per slice, then sends 2,400 hits of
-64-element rows, one lookup per slice in turn on each port with the two ports four slices apart. On the
-current RTL at six lanes it reports 26,400 beats (2,400 rows of 11 beats) in 3,303 cycles, an occupancy
-of 0.999.
+Throughput is measured as beat occupancy of the response channels, ``beats / (8 * cycles)``, where
+cycles run from the first measured beat on any channel to the last, both included. The goal is at least
+0.95. The testbench's run ``workload`` installs 24 rows per slice, then sends 2,400 hits of 64-element
+rows, one lookup per slice in turn on each port with the two ports four slices apart. On the current
+RTL at six lanes it reports 26,400 beats (2,400 rows of 11 beats) in 3,303 cycles, an occupancy of
+0.999.
 
 
 Floorplan and clocking
