@@ -155,6 +155,9 @@ Resets
   they are closed waits. A response that the port owes is still given. Software should program the
   tables again after such a reset.
 
+The lookup engine and the pooling adders must reset with ``rst_n``, or drop their outstanding lookups
+and any row begun, because none of them is answered or finished after it.
+
 
 Programming
 ===========
