@@ -405,8 +405,8 @@ first. Element ``j*LANES + i`` is in lane i of beat j.
 ``tag`` and ``port`` are valid on every beat. At six lanes six of the eight row formats end in a
 partial beat. While ``rsps_valid`` is low the channel's payload keeps its last value, so a consumer's
 wires into the pooling adders do not toggle between rows. This holds in reset too, except that the
-payload can still change at the edge at which the ``clk`` domain enters reset and at the next edge, and
-it is not defined until the third edge after power-on.
+payload can still change at the edge at which the ``clk`` domain enters reset and at the next edge. After
+power-on it is not defined until the edge after the one at which the ``clk`` domain first enters reset.
 
 .. list-table::
    :header-rows: 1
