@@ -240,7 +240,7 @@ diff -ruN a/rtl/top/erc_control.sv b/rtl/top/erc_control.sv
 diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
 --- a/rtl/top/erc_top.sv
 +++ b/rtl/top/erc_top.sv
-@@ -127,6 +127,7 @@
+@@ -130,6 +130,7 @@
    logic                                 ctrl_reset_n;         // ctrl_clk domain, synchronized
  
    logic                                 ports_open;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
    logic [15:0]                          desc_enable;
    logic [15:0]                          desc_wide;
    logic [31:0]                          desc_length;
-@@ -285,6 +286,7 @@
+@@ -306,6 +307,7 @@
      .desc_stride_one   (desc_stride_one),
      .desc_stride_two   (desc_stride_two),
      .ports_open        (ports_open),
@@ -256,7 +256,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .lookups_drained   (lookup0_empty & lookup1_empty & router0_drained & router1_drained),
      .slice_idle        (strip_idle),
      .slice_sweeping    (strip_sweeping),
-@@ -503,7 +505,7 @@
+@@ -525,7 +527,7 @@
      .req0_wide   (req0_wide[0]),
      .req0_length (req0_length[0]),
      .req0_addr   (req0_addr[0]),
@@ -265,7 +265,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[0]),
      .req1_valid  (req1_valid[0]),
      .req1_hash   (req1_hash[0]),
-@@ -550,7 +552,7 @@
+@@ -572,7 +574,7 @@
      .req0_wide   (req0_wide[1]),
      .req0_length (req0_length[1]),
      .req0_addr   (req0_addr[1]),
@@ -274,7 +274,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[1]),
      .req1_valid  (req1_valid[1]),
      .req1_hash   (req1_hash[1]),
-@@ -597,7 +599,7 @@
+@@ -619,7 +621,7 @@
      .req0_wide   (req0_wide[2]),
      .req0_length (req0_length[2]),
      .req0_addr   (req0_addr[2]),
@@ -283,7 +283,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[2]),
      .req1_valid  (req1_valid[2]),
      .req1_hash   (req1_hash[2]),
-@@ -644,7 +646,7 @@
+@@ -666,7 +668,7 @@
      .req0_wide   (req0_wide[3]),
      .req0_length (req0_length[3]),
      .req0_addr   (req0_addr[3]),
@@ -292,7 +292,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[3]),
      .req1_valid  (req1_valid[3]),
      .req1_hash   (req1_hash[3]),
-@@ -691,7 +693,7 @@
+@@ -713,7 +715,7 @@
      .req0_wide   (req0_wide[4]),
      .req0_length (req0_length[4]),
      .req0_addr   (req0_addr[4]),
@@ -301,7 +301,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[4]),
      .req1_valid  (req1_valid[4]),
      .req1_hash   (req1_hash[4]),
-@@ -738,7 +740,7 @@
+@@ -760,7 +762,7 @@
      .req0_wide   (req0_wide[5]),
      .req0_length (req0_length[5]),
      .req0_addr   (req0_addr[5]),
@@ -310,7 +310,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[5]),
      .req1_valid  (req1_valid[5]),
      .req1_hash   (req1_hash[5]),
-@@ -785,7 +787,7 @@
+@@ -807,7 +809,7 @@
      .req0_wide   (req0_wide[6]),
      .req0_length (req0_length[6]),
      .req0_addr   (req0_addr[6]),
@@ -319,7 +319,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[6]),
      .req1_valid  (req1_valid[6]),
      .req1_hash   (req1_hash[6]),
-@@ -832,7 +834,7 @@
+@@ -854,7 +856,7 @@
      .req0_wide   (req0_wide[7]),
      .req0_length (req0_length[7]),
      .req0_addr   (req0_addr[7]),
