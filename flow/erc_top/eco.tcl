@@ -5,9 +5,12 @@
 # still filled and its views and GDS are written.
 set eco_leave_misses 1
 
-# One round. r27's first round on the routed top had 1,786 slew misses (pins within 5% of a limit
-# included) and -109.0 ps of hold at the fast corner, and placed 603 new and resized cells.
-set eco_rounds 1
+# No round. Its repairs are not yet right for the top: on a copy of r27 (eco27g) the round's hold
+# cell on the arbiter's shared grant net cost 728.7 ps of setup, and its slew buffers beside the
+# drivers left 1,591 pins over the limit against r27's 393, after a whole detailed route of
+# 7,791 s. The stage therefore only extracts and fills, and every miss goes to sign-off. The
+# settings below serve the round once it is turned on again.
+set eco_rounds 0
 
 # The router reads the whole routed top again and works every box of the die in its first iteration,
 # however few nets changed (about 40 minutes on 8 threads, as long as a full route's).
