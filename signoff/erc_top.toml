@@ -34,16 +34,9 @@ lib = { slow = "build/flow/erc_slice/erc_slice_slow.lib", typical = "build/flow/
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "ctrl_rst_n"]
-to = ["u_reset_sync.stage1_n", "u_ctrl_reset_sync.stage1_n"]
+to = ["u_pin_reset_sync.stage1_n", "u_ctrl_reset_sync.stage1_n"]
 modes = ["func"]
-reason = "raw reset pins, sampled on both edges by each domain's two-flop reset synchronizer at the top"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["u_slice*.rst_n"]
-modes = ["func"]
-reason = "the raw reset goes on to each slice's rst_n pin, where the slice's own two-flop synchronizer takes it (judged by the slice's crossings check, since the inside of a macro is not searched here)"
+reason = "raw reset pins, sampled on both edges by each pin's two-flop reset synchronizer at the top; the clk domain and the slices take their reset from the reset sequence's ctrl_clk register, a timed path"
 
 [[allow]]
 what = "constant_output"
