@@ -115,22 +115,24 @@ set east_channel_x [expr {$east_x1 + ($west_x0 - $outer_x1) / 2}]
 set slice_middle [expr {($slice_y0 + $slice_y1) / 2}]
 
 # Queues, arbiter and AR register in the west centre slice's clock region, with that slice's south
-# strip registers; the other slices' miss requests are the long hop.
+# strip registers; the other slices' miss requests are the long hop. The rst_n pin's synchronizer
+# joins them, since it gates ARVALID (a register to port path) and its wire from the pin is bounded
+# like an asynchronous input's.
 unit_region read_manager [list $west_channel_x $core_y0 $centre_x $slice_y0] \
-  [list u_read_manager/* [format {g_strip\\\[%d\\\].u_south_strip/*} $west]]
+  [list u_read_manager/* u_pin_reset_sync/* [format {g_strip\\\[%d\\\].u_south_strip/*} $west]]
 # Read skid and fill bus head in the east centre slice's clock region, beneath the R channel's pins,
 # with that slice's south strip registers.
 unit_region fill [list $centre_x $core_y0 $east_channel_x $slice_y0] \
   [list u_fill_router/* [format {g_strip\\\[%d\\\].u_south_strip/*} $east]]
-# The AXI4-Lite subordinate, the reset sequence and the synchronizers of both reset pins, every
-# ctrl_clk flop, in one clock column west of the centre (the east half of slice 2's), so the copy of
-# clk's trunk ends at one region root. Its
+# The AXI4-Lite subordinate, the reset sequence and the ctrl_rst_n synchronizer, every ctrl_clk
+# flop, in one clock column west of the centre (the east half of slice 2's), so the copy of clk's
+# trunk ends at one region root. Its
 # inputs have 1,413 ps inside the block for the wire from the west pins. The control registers, the
 # lookup ports and the routers are left to the placer: held in a box of their own (r30), the routers
 # went to its east end, 200 um from the lookup pins, and the hit and miss counters 700 um from their
 # slices' status registers, and the tree stage read -332.5 ps.
 unit_region bus [list [expr {($outer_x0 + $outer_x1) / 2}] $slice_y1 $west_channel_x $core_y1] \
-  {u_axil/* u_ctrl_reset_sync/* u_reset_sequence/* u_pin_reset_sync/*}
+  {u_axil/* u_ctrl_reset_sync/* u_reset_sequence/*}
 # The core reset synchronizer in the centre channel, at the middle of its fan-out.
 unit_region reset [list $west_x1 [expr {$slice_middle - $reset_box_height / 2}] $east_x0 \
   [expr {$slice_middle + $reset_box_height / 2}]] {u_reset_sync/*}

@@ -5,6 +5,7 @@ module erc_read_manager
   input  logic                          clk,
   input  logic                          rst_n,            // synchronized
   input  logic                          rst_pin_n,        // the pin, for ARVALID only
+  input  logic                          pin_reset_n,      // the pin synchronized to clk, for ARVALID only
   input  logic                          scan_en,
 
   input  logic [SLICES-1:0]             miss_valid,
@@ -132,9 +133,11 @@ module erc_read_manager
   end
 
   // ARVALID is also gated by the rst_n pin itself, so it is low at every edge at which the pin is
-  // low. The handshake inside uses the valid without the pin, so no register samples it.
+  // low, and by the pin's synchronizer, which stays low until the clk domain's reset has cleared an
+  // AR offered before the pin fell. The handshake inside uses the valid without these gates, so no
+  // register samples the pin.
   assign ar_offered = ar_valid & rst_n;
-  assign m_axi_arvalid = ar_offered & rst_pin_n;
+  assign m_axi_arvalid = ar_offered & rst_pin_n & pin_reset_n;
   assign m_axi_araddr = {ar_addr, 5'd0};
   assign m_axi_arid = ar_id;
   assign m_axi_arlen = {6'd0, ar_len};

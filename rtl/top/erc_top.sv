@@ -405,6 +405,7 @@ module erc_top
     .clk           (clk),
     .rst_n         (reset_n),
     .rst_pin_n     (rst_n),
+    .pin_reset_n   (pin_reset_n),
     .scan_en       (scan_en),
     .miss_valid    (strip_miss_valid),
     .miss_addr     (strip_miss_addr),
