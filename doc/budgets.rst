@@ -91,13 +91,19 @@ uncertainty, so this is pessimistic for the slice and safe for the top.
 Reset
 -----
 
-rst_n is asynchronous, so it has no budget and no hold check. Instead the raw reset must reach the
-first stage of every reset synchronizer within one clock period, which keeps the slices and the top
-leaving reset within a cycle of each other beyond the synchronizers' own uncertainty. We split the
-period between the levels: the top bounds its wire from the rst_n port to every slice pin at
-1000 ps, with the clock latency ignored, and the slice bounds its own wire from the pin to the
-synchronizer at 150 ps. The slice's wire is a port buffer and a short route (33 ps in the placed
-slice), and the top's crosses the whole die, so the top gets nearly all of the period.
+rst_n is asynchronous, so it has no budget and no hold check. Instead each raw reset pin must reach
+its synchronizer's first stage within one clock period. The top bounds the wires from ``rst_n`` and
+``ctrl_rst_n`` to their synchronizers at 1,000 ps, with the clock latency ignored. The slices' ``rst_n``
+comes from the reset sequence's ``ctrl_clk`` register in the bus box, an ordinary path of one ``clk``
+cycle to slice 7's pin about 900 um away (about 810 ps of repeated wire at SS, against 1,116 ps after
+the 60 ps of uncertainty between the clocks). The slice bounds its own wire from the pin to its
+synchronizer at 150 ps, a port buffer and a short route (33 ps in the placed slice), which the top's
+path must leave it.
+
+Each pin also gates its AXI valids straight. The path from the pin to the port gets one period of its
+clock, since the receiver resets with the same pin and does not need the fall within its own budget.
+``rst_n`` reaches ``m_axi_arvalid`` at the centre of the south edge across half the die, about 700 ps
+of wire and gates at SS.
 
 Shift mode
 ----------
@@ -176,8 +182,9 @@ Paths between regions and clocks
   registers of 700 um (about 700 ps of repeated wire at SS) still meets the period with over 200 ps
   to spare, but logic after the hop does not, so the long hops are kept between registers.
 - ``clk`` and ``ctrl_clk`` enter on separate pins, so the register bus pays the derates on the whole
-  insertion: about 0.1 x 800 = 80 ps at FF, plus the 30 ps allowed between the two trees, is the hold
-  delay that every register bus path needs at FF. The bus has over 500 ps of setup slack at SS.
+  insertion: about 0.1 x 800 = 80 ps at FF, plus the 30 ps allowed between the two trees and the 25 ps
+  allowed between the two pins, is the hold delay that every register bus path needs at FF. The bus
+  has over 500 ps of setup slack at SS.
 
 Target
 ------

@@ -59,10 +59,9 @@ Findings on the architecture
      - ``rst_n`` falls inside a cycle while ``lk0_ready`` is high. The lookup transfers at the edge where
        the input register takes its reset, and it is never answered.
      - high
-     - Every handshake output is gated with its domain's synchronized reset. The AXI4-Lite readies also
-       close at the first ``ctrl_clk`` edge after the ``clk`` domain enters reset, and a transfer taken
-       at that edge is answered without touching a register. The descriptors live in the ``clk``
-       domain.
+     - Every handshake output is gated with its domain's synchronized reset. The AXI4-Lite readies
+       close two ``ctrl_clk`` edges before the ``clk`` domain enters reset and open after it has left
+       (DR-26). The descriptors live in the ``clk`` domain.
      - ``reset_phases``: each reset alone and both, at eight phases, with every input valid high. A
        handshake at an edge where the logic behind it is in reset fails the run. ``reset_transfers``
        resets in each cycle of a register transfer between the clocks.
@@ -161,7 +160,8 @@ by the Murphi models of the miss-merge path (Model checking of the miss-merge pa
        handshake output could change inside its receiver's setup window.
      - high
      - The synchronizer samples assertion too, and no flop has an asynchronous clear. The handshake gates
-       take flop outputs only, so they change at clock edges.
+       take flop outputs, so they change at clock edges, except that the AXI valids are also gated by
+       their reset pins (DR-27), whose receivers reset with the same pins.
      - ``reset_phases``, and the slice control's four-state simulation, in which no control output is
        unknown after reset. The top's four-state simulation is not written yet.
    * - DR-16
@@ -268,13 +268,76 @@ figures (124.5 um slices), so box sizes in the findings are about 4% smaller tha
      - r30 floorplan log (pin constraints); port slack at global route.
    * - DR-25
      - The plan named the core reset synchronizer's fan-out as the slices' reset pins too, but the
-       slices take the raw ``rst_n`` and synchronize it themselves.
+       slices synchronize their reset themselves.
      - low
-     - The reset box's reason is the top's own registers in both strips.
+     - The reset box's reason is the top's own registers in both strips. The slices take the reset
+       sequence's register (DR-26).
      - Documentation only.
+   * - DR-26
+     - ``rst_n`` falls between ``clk`` edges 345 and 346 while a write of ``DESC_BASE_LO(5)`` and a read
+       of ``CTRL`` are offered. The readies were gated by a ``ctrl_clk`` flop sampling the ``clk``
+       domain's synchronized reset, so they were still high at ``ctrl_clk`` edge 348, where the ``clk``
+       registers already took their reset. The write was dropped with ``BRESP`` OKAY and the read
+       returned reset values. No registered gate can close the port before a reset that acts at the
+       third edge after the pin.
+     - high
+     - The ``clk`` domain, slices included, takes its reset through three ``ctrl_clk`` flops after the
+       pin's synchronizer (``erc_reset_sequence``). The readies close at c+2 and the domain enters
+       reset at c+4, so a write taken at c reaches its register first; they reopen at d+6, after the
+       domain leaves reset at d+4 (interface specification, Resets).
+     - ``reset_axi`` and ``reset_phases``: a write and a read offered through ``rst_n`` at both parities
+       of the entry edge, and no ``AW``, ``W`` or ``AR`` handshake at any edge at which the ``clk``
+       domain's reset acts, in every run.
+   * - DR-27
+     - An AR waits with ``ARREADY`` low when ``rst_n`` falls. ``ARVALID``, gated by the synchronized
+       reset alone, stayed high at the two edges after the fall while ARESETn was low, against the AXI
+       reset rule. ``BVALID`` and ``RVALID`` did the same after ``ctrl_rst_n``.
+     - medium
+     - The three valids are also ANDed with their reset pins. The handshakes inside use the valids
+       without the pin, so no register samples a pin outside a synchronizer.
+     - Monitors in every bench run: each valid is low at every edge at which its pin is low.
+   * - DR-28
+     - A reset of exactly eight ``clk`` cycles, with an AR waiting, whose fall the synchronizer's first
+       stage takes one edge late: the ``clk`` domain entered reset one edge after the pin rose, and the
+       AR showed on ``ARVALID`` at that edge. A longer wire to the synchronizer than to the pin's gate
+       does the same.
+     - high
+     - ``ARVALID`` is also gated by the pin's synchronizer, which stays low until two edges after the
+       rise, past the domain's entry into reset with an edge to spare (plan, Minimum length).
+     - Worked edge by edge and in a scratch harness of the reset logic with a late first sample. The
+       bench's zero-delay RTL cannot take a sample late, so no bench run shows it.
+   * - DR-29
+     - The pin-to-valid gates of DR-27 cannot make a valid low at the first edge after an asynchronous
+       fall just before it, and the constraint first given (one period less the output delay, 536 ps
+       for ``rst_n``) is about the wire alone from the west pin to ``m_axi_arvalid`` at the centre.
+     - medium
+     - The specification bounds the first edge by the path's delay, and the path from the pin to the
+       port gets one period of its clock. The receiver resets with the same pin.
+     - Top sign-off slack on the two path groups (not yet routed).
+   * - DR-30
+     - The reset sequence's register drives the synchronizers of slices up to about 900 um away in one
+       ``clk`` cycle, and a slice's timing view has no hold arc on ``rst_n``, so the top's timing does
+       not check that path's hold.
+     - medium
+     - The top times the path for setup (about 100 ps to spare by the budget, after the slice's own
+       150 ps); its hold is read in flat timing. A miss would move one slice's reset by an edge, inside the readies' closed window.
+     - Top sign-off slack and ``make flat-timing`` on the next routed top.
+   * - DR-31
+     - The integration notes asked for ``ctrl_clk`` aligned with every second ``clk`` edge at the pins
+       with no figure, and the SDC timed both clocks from 0 with the jitter uncertainty only, while
+       same-edge paths run both ways between them (the register bus into the write strobe among them).
+     - medium
+     - The block is timed for up to 25 ps between the two at the pins, at SS and FF and in both
+       modes, added to the uncertainty of every path between the clocks (60 ps setup, 33 ps hold).
+     - Top sign-off hold at FF between the clocks.
 
 Changes to the architecture
 ===========================
+
+- **Reset sequence.** The ``clk`` domain took its reset from the pin through each level's synchronizer.
+  It now takes it through three ``ctrl_clk`` flops after the pin's synchronizer, so that the AXI4-Lite
+  port closes before any register behind it resets (DR-26). The domain's resets act five or six
+  ``clk`` edges later than before, and the AXI valids are also gated by their pins (DR-27, DR-28).
 
 - **Install writes.** The architecture rewrote the whole set on each install, with the survivors
   compacted, because the macros have no write mask. We write only the banks of the new row, plus the

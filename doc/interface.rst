@@ -711,7 +711,7 @@ S1 cycle includes the count.
 Ports of erc_slice
 ==================
 
-All slice ports are on ``clk``, except ``rst_n`` (the raw pin, synchronized inside the slice) and the
+All slice ports are on ``clk``, except ``rst_n`` (asynchronous to the slice, synchronized inside it) and the
 static test inputs. Request and fill fields are meaningful only with their valid.
 
 .. list-table::
@@ -729,7 +729,7 @@ static test inputs. Request and fill fields are meaningful only with their valid
    * - ``rst_n``
      - in
      - 1
-     - Raw ``rst_n`` from the top's pin, buffered.
+     - The ``clk`` domain's reset from the top's reset sequence, a ``ctrl_clk`` register.
    * - ``scan_en``, ``test_mode``
      - in
      - 1
@@ -927,8 +927,9 @@ This includes a write that takes effect at the edge at which ``flush_busy`` clea
 Register read and write
 -----------------------
 
-A read of a register returns the value of a write to it if the read's ``AR`` handshake is at or after the
-edge at which the write's ``BVALID`` rises, and the value before the write otherwise. A counter read
+Unless an ``rst_n`` reset comes between them, a read of a register returns the value of a write to it
+if the read's ``AR`` handshake is at or after the edge at which the write's ``BVALID`` rises, and the
+value before the write otherwise. A counter read
 returns the count at one cycle and does not stop the counter.
 
 Resets
@@ -970,7 +971,10 @@ reset edge 1008 and the readies high again from 1010.
 While a domain is in reset, the handshake outputs of its ports are low, so no port takes a transfer.
 ``m_axi_arvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are also low at every rising edge of their
 clock at which their own reset pin (``rst_n`` for the first, ``ctrl_rst_n`` for the other two) is low,
-from the fall of the pin on. Transfers completed before a domain entered reset belong to the traffic
+from the fall of the pin on. The pin is asynchronous, so at the first such edge this holds only if the
+pin fell at least the delay of its path to the port before it, which is at most one period of the
+clock. ``m_axi_arvalid`` stays low after the pin rises until the ``clk`` domain has reset the AR
+register. Transfers completed before a domain entered reset belong to the traffic
 that the reset drops. The minimum reset length is given under Resets in the specification.
 
 .. list-table::

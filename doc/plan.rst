@@ -709,9 +709,12 @@ domain. Both are active low and asynchronous at the pins.
   c+2 and the domain enters reset at c+4. The interface specification (Resets) gives the edges of the
   release too.
 
-The slices' synchronizers can release one cycle apart from the top's if the sequence's wire to a slice
-misses its cycle, which the constraints time as an ordinary path. Nothing is sent to a slice until
-software opens the ports, so a difference would do no harm. After its own release the control logic
+The sequence's register reaches the slices' synchronizers, up to about 900 um away, in one ``clk``
+cycle. The top times that path for setup. Its hold is read only in flat timing, since each slice's
+timing view has no hold arc on ``rst_n`` (the slice takes its pin as asynchronous). A slice whose path
+missed either check would enter and leave reset an edge away from the top's logic. Nothing is sent to
+a slice until software opens the ports, and the readies are closed for two edges on either side, so
+such a difference would do no harm at the ports. After its own release the control logic
 waits 16 cycles before it looks at the slices' ``sweeping`` outputs, so ``STATUS.initializing`` reads 1
 until every slice has finished its sweep.
 
@@ -744,12 +747,15 @@ running.
 - For ``ctrl_rst_n``, the synchronizer needs two ``ctrl_clk`` edges to assert, and the synchronous resets
   take effect at the third. The pin gate holds ``BVALID`` and ``RVALID`` low meanwhile, and the pin must
   stay low until the synchronized reset has cleared their registers, which two cycles cover.
-- For ``rst_n``, the ``clk`` domain enters reset at edge c+4, which is at most eight ``clk`` edges after the
-  pin falls (c is at most k+4). ``m_axi_arvalid`` is held low by the pin until then and by the
-  synchronized reset after it, so the pin must stay low for those eight edges, or an AR offered before
-  the reset could show again after the pin rises.
-- Eight ``clk`` cycles are four ``ctrl_clk`` cycles, so we use one figure for both. The ``clk`` domain is
-  then in reset for at least seven edges.
+- For ``rst_n``, ``m_axi_arvalid`` is held low by the pin, then by the pin's synchronizer, and then by
+  the domain's reset. The domain enters reset at c+4, which is at most k+8. The synchronizer's output
+  rises two edges after its first stage samples the pin high, so it is still low at c+4 if the first
+  stage samples the pin low at six edges in a row (k+1 to k+6). Eight ``clk`` cycles leave an edge for
+  a fall that the first stage takes one edge late, or for a longer wire to the synchronizer than to
+  the gate.
+- Eight ``clk`` cycles are four ``ctrl_clk`` cycles, so we use one figure for both. The ``clk`` domain's
+  resets then act for eight edges, six to ten where the synchronizer takes the pin's fall or rise one
+  edge late.
 
 
 Flush
@@ -908,7 +914,8 @@ are the flow's, with 130.0 um slices on a 141.7 um pitch.
    * - read_manager
      - south strip, middle of the channel west of slice 3 to the die centre (141.7 x 11.5 um)
      - Miss queues, round-robin arbiter, AR register and burst split, all in slice 3's clock region,
-       with slice 3's south strip registers (39% of the box). The other slices' miss requests reach
+       with slice 3's south strip registers (39% of the box), and the ``rst_n`` synchronizer, whose
+       output gates ``m_axi_arvalid``. The other slices' miss requests reach
        it from their south strip registers, which is the long hop. The AR pins lie under it.
    * - fill
      - south strip, die centre to the middle of the channel east of slice 4 (141.7 x 11.5 um)
@@ -917,7 +924,7 @@ are the flow's, with 130.0 um slices on a 141.7 um pitch.
        long hop.
    * - bus
      - north strip, middle of slice 2 to the middle of the channel west of slice 3 (70.8 x 11.2 um)
-     - The AXI4-Lite subordinate and its reset synchronizer, every ``ctrl_clk`` flop, in one clock
+     - The AXI4-Lite subordinate, the reset sequence and the ``ctrl_rst_n`` synchronizer, every ``ctrl_clk`` flop, in one clock
        column beside the control registers. The subordinate's inputs have 1,413 ps inside the block
        (2,352 ps less 940 ps, before uncertainty and derates), so the wire from the west pins is taken
        there. The register bus then has one ``clk`` cycle for the write request and two for the
@@ -925,7 +932,7 @@ are the flow's, with 130.0 um slices on a 141.7 um pitch.
    * - reset
      - centre channel, 30 um tall at the slices' mid-height
      - The core reset synchronizer, at the centre of its fan-out, the top's registers in both strips.
-       The slices take the raw ``rst_n`` and synchronize it themselves.
+       The slices take the reset sequence's register and synchronize it themselves.
 
 Top channels may be at most 12 um wide. The floorplan scripts make the west strip, the channels and the
 east strip 11.664 um wide (27 steps of 0.432 um, the widest under 12 um that keeps every slice on the
@@ -988,7 +995,9 @@ Clocks
 ------
 
 - ``clk`` (1,176 ps) and ``ctrl_clk`` (2,352 ps) come from the same source with rising edges aligned, so
-  paths between them are timed as synchronous and no clock is asynchronous.
+  paths between them are timed as synchronous and no clock is asynchronous. We allow the two up to
+  25 ps apart at the pins, added to the uncertainty of every path between them (60 ps setup, 33 ps
+  hold), because a chip's divider and its two trees cannot match them exactly.
 - ``clk`` enters at the west edge, runs to the die centre and then through a balanced tree to eight taps
   (one at each slice's clock pin) and to the strips. The top tree balances to the slices' registers,
   not to their pins. A slice's clock pin is a sink with the insertion delay of its own tree, taken from
@@ -1193,7 +1202,8 @@ Clock-domain crossings
 ----------------------
 
 The only synchronizers are the reset synchronizers. Paths between ``clk`` and ``ctrl_clk`` are ordinary
-synchronous paths, with the skew between the two trees held within 30 ps at the register bus. The
+synchronous paths, among them the reset sequence's, with the skew between the two trees held within
+30 ps at the register bus. The
 write address and data of the register bus take two ``clk`` cycles (see Register bus above), so that
 their hold can be padded without losing setup where the two trees' skew is larger.
 
