@@ -495,9 +495,10 @@ AXI4-Lite subordinate
 - Addresses are 12-bit byte addresses of 32-bit registers.
 - The subordinate holds one write and one read at a time. Once a write's address is taken, ``AWREADY``
   stays low until the write's ``B`` handshake, and ``WREADY`` does the same once its data is taken.
-  ``ARREADY`` stays low from a read's ``AR`` handshake until its ``R`` handshake. Otherwise, and outside
-  the resets (Resets below), ``AWREADY``, ``WREADY`` and ``ARREADY`` are high. Reads and writes do not
-  wait for each other.
+  ``ARREADY`` stays low from a read's ``AR`` handshake until its ``R`` handshake. Otherwise ``AWREADY``,
+  ``WREADY`` and ``ARREADY`` are high, apart from the resets. They are low while the ``ctrl_clk`` domain
+  is in reset and at the first ``ctrl_clk`` edge after it leaves, and around an ``rst_n`` reset as
+  given under Resets below. Reads and writes do not wait for each other.
 - ``AW`` and ``W`` may come in either order or together. Two ``ctrl_clk`` cycles after the later of the
   two handshakes, the register changes and ``BVALID`` rises, at the same edge.
 - ``RVALID`` rises one ``ctrl_clk`` cycle after the ``AR`` handshake. ``RDATA`` is the register as it

@@ -76,6 +76,7 @@ module erc_slice
   } waiter_t;
 
   logic        reset_n;
+  logic        rsp_valid_q;
   request_t    queue0 [$];
   request_t    queue1 [$];
   response_t   responses [$];
@@ -115,6 +116,22 @@ module erc_slice
   );
 
   assign scan_out = '0;
+
+  // Like the real slice, the response valid is its register gated with the synchronized reset, so it
+  // is low from the first edge at which the reset acts.
+  assign rsp_valid = rsp_valid_q & reset_n;
+
+  // RESET ENTRY
+  // rst_n comes from the top's reset sequence, so the model's resets must act at exactly the clk
+  // domain's edges.
+  always @(posedge clk) begin
+    if (checking && reset_n && domain_in_reset(clk_edge())) begin
+      fail($sformatf("%m: reset released at clk edge %0d, where the clk domain's reset acts", clk_edge()));
+    end
+    if (checking && !reset_n && !domain_in_reset(clk_edge())) begin
+      fail($sformatf("%m: reset acting at clk edge %0d, where the clk domain's reset does not", clk_edge()));
+    end
+  end
 
   function automatic request_t take_request(bit port);
     request_t r;
@@ -199,7 +216,7 @@ module erc_slice
       credits_to_return = 0;
       req0_credit <= 1'b0;
       req1_credit <= 1'b0;
-      rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
       miss_valid <= 1'b0;
       fill_credit <= 2'd0;
       idle <= 1'b0;
@@ -364,7 +381,7 @@ module erc_slice
       if (responses.size() != 0) begin
         response_t head;
         head = responses[0];
-        rsp_valid <= 1'b1;
+        rsp_valid_q <= 1'b1;
         rsp_data <= '0;
         rsp_data[HASH_W-1:0] <= head.request.hash;
         rsp_data[71:29] <= head.request.addr;
@@ -379,7 +396,7 @@ module erc_slice
         rsp_last <= 1'b1;
         rsp_err <= head.request.error | head.fill_failed;
       end else begin
-        rsp_valid <= 1'b0;
+        rsp_valid_q <= 1'b0;
       end
 
       sweeping <= (sweep_left != 0);

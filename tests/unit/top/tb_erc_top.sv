@@ -5,7 +5,7 @@ module tb_erc_top;
   import erc_pkg::*;
   import tb_top_pkg::*;
 
-  localparam int CLK_HALF = 588;
+  localparam int CLK_HALF = int'(CLK_PERIOD / 2);
 
   // CLOCKS AND RESETS
   // ctrl_clk toggles on every clk rising edge, so its rising edges line up with every second one.
@@ -357,47 +357,141 @@ module tb_erc_top;
   // Random power-up state runs free until the power-up reset has been held long enough.
   bit checks_on = 1'b0;
 
-  // RESET RULES
-  // No handshake may complete at an edge where the logic behind the port is in reset.
+  // RESET MODEL
+  // rst_n falling between clk edges k and k+1 makes c the first ctrl_clk edge at or after k+3. The
+  // AXI4-Lite readies can be high at c at the latest and are low from c+2, and the clk domain's
+  // resets act from c+5. rst_n rising between r and r+1 makes d the first ctrl_clk edge at or after
+  // r+3, so the resets act up to d+4 and the readies can be high again from d+6.
+  longint port_last_open = 2;              // c
+  longint port_closed_to = NEVER;          // d+4
+  longint ctrl_reset_from = 4;             // ctrl_clk domain resets acting, in clk edges
+  longint ctrl_reset_to = NEVER;
+
+  function automatic longint ctrl_edge_at_or_after(longint clk_edge_number);
+    return clk_edge_number + (clk_edge_number & 1);
+  endfunction
+
+  function automatic longint ctrl_edge_at_or_before(longint clk_edge_number);
+    return clk_edge_number - (clk_edge_number & 1);
+  endfunction
+
+  function automatic bit port_closed(longint clk_edge_number);
+    return clk_edge_number >= port_last_open + 2 && clk_edge_number <= port_closed_to;
+  endfunction
+
+  function automatic bit ctrl_in_reset(longint clk_edge_number);
+    return clk_edge_number >= ctrl_reset_from && clk_edge_number <= ctrl_reset_to;
+  endfunction
+
+  always @(negedge rst_n) begin
+    port_last_open = ctrl_edge_at_or_after(clk_edge() + 3);
+    port_closed_to = NEVER;
+    domain_reset_from = port_last_open + 5;
+    domain_reset_to = NEVER;
+  end
+
+  always @(posedge rst_n) begin
+    port_closed_to = ctrl_edge_at_or_after(clk_edge() + 3) + 4;
+    domain_reset_to = port_closed_to;
+  end
+
+  // The ctrl_clk domain enters reset at the second ctrl_clk edge after its pin falls, and its resets
+  // act from the edge after that.
+  always @(negedge ctrl_rst_n) begin
+    ctrl_reset_from = ctrl_edge_at_or_before(clk_edge()) + 6;
+    ctrl_reset_to = NEVER;
+  end
+
+  always @(posedge ctrl_rst_n) begin
+    ctrl_reset_to = ctrl_edge_at_or_before(clk_edge()) + 4;
+  end
+
+  // CLK DOMAIN RESET RULES
+  // Every handshake output of the clk domain is low while its resets act, and ARVALID also while
+  // the rst_n pin is low.
   always @(posedge clk) begin
-    if (checks_on && !u_top.reset_n) begin
-      if ((lk_valid[0] && lk_ready[0]) || (lk_valid[1] && lk_ready[1])) begin
-        fail("lookup accepted in reset");
+    longint now;
+    now = clk_edge();
+    if (checks_on && !rst_n && m_axi_arvalid) begin
+      fail($sformatf("ARVALID high at clk edge %0d with rst_n low", now));
+    end
+    if (checks_on && domain_in_reset(now)) begin
+      if (lk_ready != 2'b00) begin
+        fail($sformatf("lookup ready high at clk edge %0d in reset", now));
       end
-      if (m_axi_arvalid && m_axi_arready) begin
-        fail("AR handshake in reset");
+      if (rsp_valid != 8'h00) begin
+        fail($sformatf("response valid %b at clk edge %0d in reset", rsp_valid, now));
       end
-      if (m_axi_rvalid && m_axi_rready) begin
-        fail("R handshake in reset");
+      if (m_axi_arvalid) begin
+        fail($sformatf("ARVALID high at clk edge %0d in reset", now));
+      end
+      if (m_axi_rready) begin
+        fail($sformatf("RREADY high at clk edge %0d in reset", now));
       end
     end
   end
 
-  // The AXI4-Lite port sees the clk-domain reset through a ctrl_clk flop, so it closes from the
-  // first ctrl_clk edge after the clk domain enters reset, and opens one after it leaves.
-  logic clk_reset_at_last_ctrl_edge = 1'b0;
+  // Once offered, a row beat stays with its payload until it is taken, unless the reset takes it.
+  logic [7:0]                 rsp_owed = '0;
+  logic [7:0][RSP_DATA_W-1:0] rsp_data_owed;
+  logic [7:0][LANES-1:0]      rsp_keep_owed;
+  logic [7:0][7:0]            rsp_tag_owed;
+  logic [7:0][2:0]            rsp_flags_owed;
 
+  always @(posedge clk) begin
+    for (int s = 0; s < 8; s++) begin
+      if (checks_on && rsp_owed[s] && !domain_in_reset(clk_edge())) begin
+        if (!rsp_valid[s]) begin
+          fail($sformatf("response valid %0d fell without a handshake at clk edge %0d", s, clk_edge()));
+        end else if (rsp_data[s] != rsp_data_owed[s] || rsp_keep[s] != rsp_keep_owed[s]
+                     || rsp_tag[s] != rsp_tag_owed[s]
+                     || {rsp_port[s], rsp_last[s], rsp_err[s]} != rsp_flags_owed[s]) begin
+          fail($sformatf("response %0d changed before its handshake at clk edge %0d", s, clk_edge()));
+        end
+      end
+      rsp_owed[s] <= rsp_valid[s] && !rsp_ready[s];
+      rsp_data_owed[s] <= rsp_data[s];
+      rsp_keep_owed[s] <= rsp_keep[s];
+      rsp_tag_owed[s] <= rsp_tag[s];
+      rsp_flags_owed[s] <= {rsp_port[s], rsp_last[s], rsp_err[s]};
+    end
+  end
+
+  // AXI4-LITE RESET RULES
   always @(posedge ctrl_clk) begin
-    if (checks_on && (clk_reset_at_last_ctrl_edge || !u_top.ctrl_reset_n)) begin
-      if ((s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
-          || (s_axil_arvalid && s_axil_arready)) begin
-        fail("AXI4-Lite request taken in reset");
+    longint now;
+    bit request_taken;
+    bit ready_high;
+    now = clk_edge();
+    request_taken = (s_axil_awvalid && s_axil_awready) || (s_axil_wvalid && s_axil_wready)
+                    || (s_axil_arvalid && s_axil_arready);
+    ready_high = s_axil_awready || s_axil_wready || s_axil_arready;
+    if (checks_on) begin
+      if (request_taken && domain_in_reset(now)) begin
+        fail($sformatf("AXI4-Lite request taken at clk edge %0d while the clk domain is in reset", now));
       end
-    end
-    clk_reset_at_last_ctrl_edge <= !u_top.reset_n;
-    if (checks_on && !u_top.ctrl_reset_n) begin
-      if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
-        fail("AXI4-Lite response given in ctrl_clk reset");
+      if (ready_high && port_closed(now)) begin
+        fail($sformatf("AXI4-Lite ready high at clk edge %0d, closed from %0d to %0d for rst_n", now,
+                       port_last_open + 2, port_closed_to));
+      end
+      if (ready_high && ctrl_in_reset(now)) begin
+        fail($sformatf("AXI4-Lite ready high at clk edge %0d in ctrl_clk reset", now));
+      end
+      if (!ctrl_rst_n && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail($sformatf("BVALID or RVALID high at clk edge %0d with ctrl_rst_n low", now));
+      end
+      if (ctrl_in_reset(now) && (s_axil_bvalid || s_axil_rvalid)) begin
+        fail($sformatf("BVALID or RVALID high at clk edge %0d in ctrl_clk reset", now));
       end
     end
   end
 
-  // Once offered, a response stays until it is taken, unless ctrl_rst_n resets both ends.
+  // Once offered, a response stays until it is taken while ctrl_rst_n is high.
   logic bvalid_owed = 1'b0;
   logic rvalid_owed = 1'b0;
 
   always @(posedge ctrl_clk) begin
-    if (checks_on && ctrl_rst_n && u_top.ctrl_reset_n) begin
+    if (checks_on && ctrl_rst_n) begin
       if (bvalid_owed && !s_axil_bvalid) begin
         fail("BVALID fell without a handshake");
       end
@@ -414,6 +508,8 @@ module tb_erc_top;
   typedef struct packed {
     logic [11:2] addr;
     logic [31:0] data;
+    longint      taken;                    // clk edge of the later of its two handshakes
+    bit          droppable;                // ctrl_rst_n came after it
   } write_t;
 
   write_t      accepted_writes [$];
@@ -423,10 +519,13 @@ module tb_erc_top;
   int unsigned strobes = 0;
 
   always @(posedge ctrl_clk) begin
-    if (!u_top.ctrl_reset_n) begin
+    if (ctrl_in_reset(clk_edge())) begin
       aw_seen.delete();
       w_seen.delete();
       wstrb_seen.delete();
+      foreach (accepted_writes[i]) begin
+        accepted_writes[i].droppable = 1'b1;
+      end
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
         aw_seen.push_back(s_axil_awaddr[11:2]);
@@ -439,6 +538,8 @@ module tb_erc_top;
         write_t w;
         w.addr = aw_seen.pop_front();
         w.data = w_seen.pop_front();
+        w.taken = clk_edge();
+        w.droppable = 1'b0;
         if (wstrb_seen.pop_front() == 4'hf) begin
           accepted_writes.push_back(w);
         end
@@ -465,6 +566,20 @@ module tb_erc_top;
           void'(accepted_writes.pop_front());
         end
       end
+    end
+  end
+
+  // A write taken by the last edge before the port closes for rst_n lands before the reset acts.
+  // The reset then clears every register, so the bench forgets the rest.
+  always @(posedge clk) begin
+    if (checks_on && clk_edge() == domain_reset_from) begin
+      foreach (accepted_writes[i]) begin
+        if (!accepted_writes[i].droppable && accepted_writes[i].taken <= port_last_open) begin
+          fail($sformatf("write to %h taken at clk edge %0d was lost in the rst_n reset from edge %0d",
+                         {accepted_writes[i].addr, 2'b00}, accepted_writes[i].taken, domain_reset_from));
+        end
+      end
+      accepted_writes.delete();
     end
   end
 
@@ -536,6 +651,9 @@ module tb_erc_top;
   logic [31:0] rdata_at_edge;
   logic [1:0]  bresp_at_edge;
   logic [1:0]  rresp_at_edge;
+  longint      aw_taken_edge = -1;         // clk edge of the last handshake on each channel
+  longint      w_taken_edge = -1;
+  longint      ar_taken_edge = -1;
 
   always @(posedge ctrl_clk) begin
     aw_done_at_edge = s_axil_awvalid && s_axil_awready;
@@ -546,9 +664,19 @@ module tb_erc_top;
     rdata_at_edge = s_axil_rdata;
     bresp_at_edge = s_axil_bresp;
     rresp_at_edge = s_axil_rresp;
+    if (aw_done_at_edge) begin
+      aw_taken_edge = clk_edge();
+    end
+    if (w_done_at_edge) begin
+      w_taken_edge = clk_edge();
+    end
+    if (ar_done_at_edge) begin
+      ar_taken_edge = clk_edge();
+    end
   end
 
   int response_hold = 0;                     // extra ctrl_clk cycles before BREADY or RREADY
+  int data_lag = 0;                          // extra ctrl_clk cycles before WVALID
 
   task automatic ctrl_edge();
     @(posedge ctrl_clk);
@@ -566,7 +694,7 @@ module tb_erc_top;
     int guard;
     #1;
     aw_wait = int'($urandom % 3);
-    w_wait = int'($urandom % 3);
+    w_wait = int'($urandom % 3) + data_lag;
     b_wait = int'($urandom % 3) + response_hold;
     aw_done = 1'b0;
     w_done = 1'b0;
@@ -1049,14 +1177,34 @@ module tb_erc_top;
     write_reg(12'h000, 32'h0000_0001);
   endtask
 
-  // Lookups in flight are forgotten only once the whole clk domain is held in reset, since
-  // responses still leave the slices in the cycles before their synchronizers assert.
+  // Lookups in flight are forgotten once the clk domain's reset acts, because the ports still take
+  // and answer lookups until then.
   task automatic reset_clk_domain(int length, string what);
     $display("  rst_n for %0d cycles: %s", length, what);
     rst_n <= 1'b0;
     wait_clk(length);
-    forget_lookups();
     rst_n <= 1'b1;
+    while (clk_edge() < domain_reset_from) begin
+      wait_clk(1);
+    end
+    forget_lookups();
+  endtask
+
+  // After rst_n the registers read their reset values and the counters start from zero. The
+  // standard tables are then written again and traffic runs.
+  task automatic restart_clk_domain(int cycles, string what);
+    clear_counts();
+    wait_initialized();
+    expect_reg(12'h000, 32'd0, {"CTRL ", what});
+    for (int t = 0; t < 16; t++) begin
+      expect_reg(desc_addr(t, 0), 32'd0, $sformatf("DESC_CTRL(%0d) %s", t, what));
+    end
+    check_counters(what);
+    table_enable = '0;
+    configure_tables();
+    write_reg(12'h000, 32'd1);
+    run_traffic(cycles, what);
+    check_counters({what, " traffic"});
   endtask
 
   // rst_n alone in mid traffic: the clk domain and the slices start again, and the AXI4-Lite side
@@ -1064,6 +1212,8 @@ module tb_erc_top;
   task automatic test_clk_reset();
     logic [31:0] data;
     bit ok;
+    int unsigned reads_before = 0;
+    int unsigned reads_after = 0;
     $display("test rst_n alone");
     for (int round = 0; round < 4; round++) begin
       traffic_on = 1'b1;
@@ -1074,63 +1224,111 @@ module tb_erc_top;
           reset_clk_domain(8 + round * 3, "mid traffic");
         end
         begin
-          // An AXI4-Lite read held across the reset
-          wait_clk(int'($urandom % 4));
+          // A read of CTRL, taken before the port closes in even rounds and after the reset in odd ones
+          wait_clk(int'($urandom % 2) + 8 * (round % 2));
           axil_read(12'h000, data, ok);
-          if (!ok) begin
-            fail("read across rst_n did not complete");
-          end
         end
       join
-      clear_counts();
-      wait_initialized();
-      expect_reg(12'h000, 32'd0, "CTRL after rst_n");
-      for (int t = 0; t < 16; t++) begin
-        expect_reg(desc_addr(t, 0), 32'd0, $sformatf("DESC_CTRL(%0d) after rst_n", t));
+
+      // Taken by edge c, the read returns CTRL before the reset
+      if (!ok) begin
+        fail("read across rst_n did not complete");
+      end else if (ar_taken_edge <= port_last_open) begin
+        reads_before++;
+        if (data !== 32'd1) begin
+          fail($sformatf("CTRL read at clk edge %0d, before the port closed, returns %h", ar_taken_edge, data));
+        end
+      end else begin
+        reads_after++;
+        if (data !== 32'd0) begin
+          fail($sformatf("CTRL read at clk edge %0d, after rst_n, returns %h", ar_taken_edge, data));
+        end
       end
-      check_counters("after rst_n");
-      table_enable = '0;
-      configure_tables();
-      write_reg(12'h000, 32'd1);
-      run_traffic(2000, "after rst_n");
-      check_counters("after rst_n traffic");
+      restart_clk_domain(2000, "after rst_n");
+    end
+    $display("  CTRL reads across rst_n: %0d taken before the port closed, %0d after the reset", reads_before,
+             reads_after);
+    if (reads_before == 0 || reads_after == 0) begin
+      fail("a read outcome across rst_n was never exercised");
+    end
+
+    // A read request waits on AR when rst_n falls. The reset has its minimum length and falls after
+    // an even and then an odd clk edge.
+    for (int phase = 0; phase < 2; phase++) begin
+      int guard;
+      arready_percent = 0;
+      traffic_on = 1'b1;
+      guard = 0;
+      while (!m_axi_arvalid && guard < 2000) begin
+        wait_clk(1);
+        guard++;
+      end
+      if (!m_axi_arvalid) begin
+        fail("no read request waited on AR");
+      end
+      if ((clk_edge() & 1) != phase) begin
+        wait_clk(1);
+      end
+      reset_clk_domain(8, $sformatf("ARVALID waiting, falling after clk edge %0d", clk_edge()));
+      arready_percent = 70;
+      restart_clk_domain(1000, "after rst_n with ARVALID waiting");
     end
   endtask
 
   // rst_n of the minimum length, starting in each clk cycle of a register write's trip from
-  // ctrl_clk to clk. The write lands or is dropped whole, and no other write appears.
+  // ctrl_clk to clk, and in the cycles before the write starts. A write with both halves taken by
+  // edge c lands before the reset, which then clears the register. Any other write takes effect
+  // after the reset. Every other pass sends the data four cycles late, so the halves can fall on
+  // either side of the reset.
   task automatic test_clk_reset_bus();
     logic [31:0] data;
-    logic [31:0] old_value;
     logic [31:0] value;
+    logic [31:0] expected_value;
     bit ok;
+    int unsigned outcome [3] = '{0, 0, 0};
     $display("test rst_n across a register write");
     response_hold = 6;
-    for (int offset = 0; offset < 14; offset++) begin
-      axil_read(desc_addr(13, 1), old_value, ok);
-      value = 32'(offset + 1) << 8;
-      fork
-        begin
-          axil_write(desc_addr(13, 1), value, 4'hf, ok);
-          if (!ok) begin
-            fail("write across rst_n did not complete");
+    for (int pass = 0; pass < 2; pass++) begin
+      data_lag = 4 * pass;
+      for (int offset = -8; offset < 14; offset++) begin
+        value = 32'(offset + 9 + 32 * pass) << 8;
+        fork
+          begin
+            wait_clk(offset < 0 ? -offset : 0);
+            axil_write(desc_addr(13, 1), value, 4'hf, ok);
+            if (!ok) begin
+              fail("write across rst_n did not complete");
+            end
           end
+          begin
+            wait_clk(offset > 0 ? offset : 0);
+            rst_n <= 1'b0;
+            wait_clk(8);
+            rst_n <= 1'b1;
+          end
+        join
+        wait_initialized();
+        axil_read(desc_addr(13, 1), data, ok);
+        if (aw_taken_edge <= port_last_open && w_taken_edge <= port_last_open) begin
+          outcome[0]++;
+          expected_value = 32'd0;
+        end else begin
+          outcome[(aw_taken_edge <= port_last_open || w_taken_edge <= port_last_open) ? 1 : 2]++;
+          expected_value = value;
         end
-        begin
-          wait_clk(offset);
-          rst_n <= 1'b0;
-          wait_clk(8);
-          rst_n <= 1'b1;
+        if (data != expected_value) begin
+          fail($sformatf("rst_n at offset %0d: DESC_BASE_LO(13) reads %h, expected %h (AW at %0d, W at %0d, c %0d)",
+                         offset, data, expected_value, aw_taken_edge, w_taken_edge, port_last_open));
         end
-      join
-      wait_initialized();
-      axil_read(desc_addr(13, 1), data, ok);
-      if (data != old_value && data != value) begin
-        fail($sformatf("rst_n at offset %0d: DESC_BASE_LO(13) reads %h, neither %h nor %h", offset, data,
-                       old_value, value));
       end
     end
+    $display("  writes across rst_n: %0d with both halves by edge c, %0d split by the reset, %0d after it",
+             outcome[0], outcome[1], outcome[2]);
+    if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0) begin
+      fail("a write outcome across rst_n was never exercised");
+    end
     response_hold = 0;
+    data_lag = 0;
     forget_lookups();
     clear_counts();
     table_enable = '0;
@@ -1170,6 +1368,46 @@ module tb_erc_top;
       s_axil_rready <= 1'b0;
       wait_clk(4);
     end
+
+    // ctrl_rst_n while BVALID and then RVALID waits on its ready, falling after an even and then an
+    // odd clk edge
+    response_hold = 8;
+    for (int round = 0; round < 4; round++) begin
+      fork
+        begin
+          if (round < 2) begin
+            axil_write(desc_addr(12, 1), 32'h0000_0200, 4'hf, ok);
+          end else begin
+            axil_read(desc_addr(12, 1), data, ok);
+          end
+        end
+        begin
+          int guard;
+          guard = 0;
+          while (!(round < 2 ? s_axil_bvalid : s_axil_rvalid) && guard < 100) begin
+            wait_clk(1);
+            guard++;
+          end
+          if (!(round < 2 ? s_axil_bvalid : s_axil_rvalid)) begin
+            fail("no response waited for ctrl_rst_n");
+          end
+          if ((clk_edge() & 1) != (round & 1)) begin
+            wait_clk(1);
+          end
+          ctrl_rst_n <= 1'b0;
+          repeat (4) @(posedge ctrl_clk);
+          #1;
+          ctrl_rst_n <= 1'b1;
+        end
+      join
+      s_axil_awvalid <= 1'b0;
+      s_axil_wvalid <= 1'b0;
+      s_axil_arvalid <= 1'b0;
+      s_axil_bready <= 1'b0;
+      s_axil_rready <= 1'b0;
+      wait_clk(4);
+    end
+    response_hold = 0;
 
     // The register written in the first cycle the port opens
     ctrl_rst_n <= 1'b0;
@@ -1228,6 +1466,7 @@ module tb_erc_top;
     lk_valid = 2'b00;
     set_ready_percent(90);
     set_slice_knobs(10, 4);
+    void'($value$plusargs("errors_shown=%d", errors_shown));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "all";
     end

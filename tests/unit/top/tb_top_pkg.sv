@@ -8,6 +8,7 @@ package tb_top_pkg;
 
   // OBSERVATIONS FROM THE SLICE MODELS
   int unsigned error_count;
+  int unsigned errors_shown = 20;          // +errors_shown=N prints more
   bit          checking;                   // set once the power-up reset has been applied
   int unsigned flush_seen [8];
   int unsigned fill_beats_seen [8];
@@ -15,12 +16,32 @@ package tb_top_pkg;
   int unsigned crossing_at_126;            // three-beat rows starting two beats before a page end
   int unsigned miss_rows [4];              // rows fetched, by length code
 
+  // CLOCK EDGES
+  // clk rising edges are numbered from 0, so ctrl_clk rises at the even ones.
+  localparam longint CLK_PERIOD = 1176;
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  // Between two edges this is the earlier one.
+  function automatic longint clk_edge();
+    return (longint'($time) - CLK_PERIOD / 2) / CLK_PERIOD;
+  endfunction
+
+  // CLK DOMAIN RESET
+  // First and last clk edge at which the clk domain's synchronous resets act, slices included. The
+  // bench moves them when rst_n changes, and they start at the power-up reset.
+  longint      domain_reset_from = 7;
+  longint      domain_reset_to = NEVER;
+
+  function automatic bit domain_in_reset(longint clk_edge_number);
+    return clk_edge_number >= domain_reset_from && clk_edge_number <= domain_reset_to;
+  endfunction
+
   function automatic void fail(string message);
     if (!checking) begin
       return;
     end
     error_count++;
-    if (error_count <= 20) begin
+    if (error_count <= errors_shown) begin
       $display("ERROR %0t: %s", $time, message);
     end
   endfunction
