@@ -256,7 +256,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .lookups_drained   (lookup0_empty & lookup1_empty & router0_drained & router1_drained),
      .slice_idle        (strip_idle),
      .slice_sweeping    (strip_sweeping),
-@@ -525,7 +527,7 @@
+@@ -526,7 +528,7 @@
      .req0_wide   (req0_wide[0]),
      .req0_length (req0_length[0]),
      .req0_addr   (req0_addr[0]),
@@ -265,7 +265,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[0]),
      .req1_valid  (req1_valid[0]),
      .req1_hash   (req1_hash[0]),
-@@ -572,7 +574,7 @@
+@@ -573,7 +575,7 @@
      .req0_wide   (req0_wide[1]),
      .req0_length (req0_length[1]),
      .req0_addr   (req0_addr[1]),
@@ -274,7 +274,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[1]),
      .req1_valid  (req1_valid[1]),
      .req1_hash   (req1_hash[1]),
-@@ -619,7 +621,7 @@
+@@ -620,7 +622,7 @@
      .req0_wide   (req0_wide[2]),
      .req0_length (req0_length[2]),
      .req0_addr   (req0_addr[2]),
@@ -283,7 +283,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[2]),
      .req1_valid  (req1_valid[2]),
      .req1_hash   (req1_hash[2]),
-@@ -666,7 +668,7 @@
+@@ -667,7 +669,7 @@
      .req0_wide   (req0_wide[3]),
      .req0_length (req0_length[3]),
      .req0_addr   (req0_addr[3]),
@@ -292,7 +292,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[3]),
      .req1_valid  (req1_valid[3]),
      .req1_hash   (req1_hash[3]),
-@@ -713,7 +715,7 @@
+@@ -714,7 +716,7 @@
      .req0_wide   (req0_wide[4]),
      .req0_length (req0_length[4]),
      .req0_addr   (req0_addr[4]),
@@ -301,7 +301,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[4]),
      .req1_valid  (req1_valid[4]),
      .req1_hash   (req1_hash[4]),
-@@ -760,7 +762,7 @@
+@@ -761,7 +763,7 @@
      .req0_wide   (req0_wide[5]),
      .req0_length (req0_length[5]),
      .req0_addr   (req0_addr[5]),
@@ -310,7 +310,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[5]),
      .req1_valid  (req1_valid[5]),
      .req1_hash   (req1_hash[5]),
-@@ -807,7 +809,7 @@
+@@ -808,7 +810,7 @@
      .req0_wide   (req0_wide[6]),
      .req0_length (req0_length[6]),
      .req0_addr   (req0_addr[6]),
@@ -319,7 +319,7 @@ diff -ruN a/rtl/top/erc_top.sv b/rtl/top/erc_top.sv
      .req0_credit (req0_credit[6]),
      .req1_valid  (req1_valid[6]),
      .req1_hash   (req1_hash[6]),
-@@ -854,7 +856,7 @@
+@@ -855,7 +857,7 @@
      .req0_wide   (req0_wide[7]),
      .req0_length (req0_length[7]),
      .req0_addr   (req0_addr[7]),

@@ -1,6 +1,6 @@
 --- a/tb/erc_tb.sv
 +++ b/tb/erc_tb.sv
-@@ -25,6 +25,7 @@
+@@ -26,6 +26,7 @@
    int seed = 1;
    bit trace = 0;                           // +trace prints every handshake of the ports
    bit cycle_trace = 0;                     // +cycle_trace prints every port transfer as a "CYCLE" line
@@ -8,7 +8,7 @@
  
    // DUT PORTS
    logic scan_en = 1'b0;
-@@ -331,6 +332,11 @@
+@@ -406,6 +407,11 @@
    longint window_first = -1;
    longint window_last = -1;
  
@@ -20,7 +20,7 @@
    // AXI4-LITE MANAGER STATE
    typedef struct {
      bit          write;
-@@ -704,6 +710,9 @@
+@@ -793,6 +799,9 @@
        outstanding_slice[port][s]--;
        answered_total++;
        answer_log.push_back('{key: lookups[port][tag].key, port: port, first_cycle: row_first_cycle[s], error: was_error});
@@ -30,7 +30,7 @@
        if (was_error) begin
          error_rows++;
        end else begin
-@@ -905,6 +914,9 @@
+@@ -1014,6 +1023,9 @@
  
        // AR OWNERSHIP
        if (m_axi_arvalid && m_axi_arready) begin
@@ -40,7 +40,7 @@
          if (!burst_has_owner(m_axi_araddr, int'(m_axi_arlen) + 1, int'(m_axi_arid))) begin
            fail($sformatf("AR at %h (%0d beats, ID %0d) matches no outstanding row of that slice", m_axi_araddr,
                           int'(m_axi_arlen) + 1, m_axi_arid));
-@@ -927,11 +939,21 @@
+@@ -1036,11 +1048,21 @@
            outstanding_slice[p][slice]++;
            accepted_total++;
            accept_log.push_back('{key: lk_key[p], port: p, cycle: cycle});
@@ -62,7 +62,7 @@
      end
      clk_was_in_reset = clk_in_reset;
  
-@@ -1052,6 +1074,9 @@
+@@ -1161,6 +1183,9 @@
        if (!request.data[0] && closed_since < 0) begin
          closed_since = cycle + 8;
        end
@@ -72,7 +72,7 @@
      end
    endtask
  
-@@ -1303,8 +1328,12 @@
+@@ -1490,8 +1515,12 @@
      end
    endtask
  
@@ -86,7 +86,7 @@
    endtask
  
    task automatic wait_initialized();
-@@ -1666,9 +1695,13 @@
+@@ -1853,9 +1882,13 @@
    task automatic register_checks();
      logic [31:0] original;
      read_expect(ADDR_CONFIG, {16'd0, 4'd2, 4'd8, 8'(LANES)});
@@ -101,7 +101,7 @@
      axil_write(ADDR_CONFIG, 32'hFFFF_FFFF);
      read_expect(ADDR_CONFIG, {16'd0, 4'd2, 4'd8, 8'(LANES)});
      axil_write(12'h240, 32'hFFFF_FFFF);
-@@ -2843,7 +2876,7 @@
+@@ -3064,7 +3097,7 @@
      send_random(300);
      wait_cycles(100);
      pulse_reset(0, 1, 0.6);
@@ -110,7 +110,7 @@
      check_descriptors(0, 15);
      drain();
      check_counters();
-@@ -2946,7 +2979,7 @@
+@@ -3172,7 +3205,7 @@
          wait_cycles(1);
        end
        if (kind != 1) begin
@@ -119,7 +119,7 @@
        end
        drain();
      end
-@@ -3019,7 +3052,7 @@
+@@ -3321,7 +3354,7 @@
            fail($sformatf("transfer %0d lost in a reset of rst_n alone", id));
          end
          if (done && k >= 8) begin
@@ -128,7 +128,7 @@
              fail($sformatf("CTRL read across a reset returned %h", axil_value[id]));
            end
            if (!clk_domain && axil_value[id] != descriptor_word(shadow_descriptor[15], 2)) begin
-@@ -3044,7 +3077,7 @@
+@@ -3346,7 +3379,7 @@
            check_descriptors(1, 3);
            read_expect(desc_address(15, 0), descriptor_word(shadow_descriptor[15], 0));
            read_expect(desc_address(15, 2), descriptor_word(shadow_descriptor[15], 2));
@@ -137,7 +137,7 @@
          end
          drain();
        end
-@@ -3066,7 +3099,7 @@
+@@ -3375,7 +3408,7 @@
      longint closed_until;
      flush_accepts.delete();
      flush_watch = 1;
@@ -146,7 +146,7 @@
      axil_wait(id, done);
      closed_from = axil_answered_at[id] + 8;
      closed_until = -1;
-@@ -3137,7 +3170,7 @@
+@@ -3446,7 +3479,7 @@
      send_random(200);
      wait_cycles(60);
      flush();
@@ -155,7 +155,7 @@
      drain();
  
      // every row cached before the flush is fetched again
-@@ -3183,7 +3216,7 @@
+@@ -3492,7 +3525,7 @@
      axil_write(desc_address(3, 1), 32'h0300_0000);
      axil_write(desc_address(3, 2), 32'h0000_1000);
      memory_settings(5, 40, 90, 90);
@@ -164,7 +164,7 @@
      axil_write(desc_address(3, 0), 32'h0000_000B);
      wait_flush_done();
      foreach (slow[i]) begin
-@@ -3198,7 +3231,7 @@
+@@ -3507,7 +3540,7 @@
  
      // a flush with nothing in flight, then a disabled block that keeps its ports closed
      flush();
@@ -173,7 +173,7 @@
      send_random(20);
      wait_cycles(100);
      if (outstanding_total != 0) begin
-@@ -3309,12 +3342,972 @@
+@@ -3618,12 +3651,972 @@
      check_idle_status();
    endtask
  
@@ -1146,7 +1146,7 @@
      void'($value$plusargs("period_ns=%f", period_ns));
      random_state = mix64(64'(seed) ^ 64'h5EED);
      u_memory.random_state = mix64(64'(seed) ^ 64'hFAB1);
-@@ -3344,6 +4337,8 @@
+@@ -3653,6 +4646,8 @@
        "flush": test_flush();
        "errors": test_errors();
        "random": test_random();

@@ -18,6 +18,7 @@ module erc_tb;
   logic ctrl_clk = 1'b0;
   logic rst_n = 1'b0;
   logic ctrl_rst_n = 1'b0;
+  logic clk_reset_ahead = 1'b0;            // the clk domain is in reset at the next edge
   longint cycle = 0;                       // clk rising edges so far
   longint ctrl_cycle = 0;                  // ctrl_clk rising edges so far
   longint watchdog_cycles = 100000;
@@ -188,22 +189,23 @@ module erc_tb;
   );
 
   erc_tb_memory u_memory (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .cycle   (cycle),
-    .arvalid (m_axi_arvalid),
-    .arready (m_axi_arready),
-    .araddr  (m_axi_araddr),
-    .arid    (m_axi_arid),
-    .arlen   (m_axi_arlen),
-    .arsize  (m_axi_arsize),
-    .arburst (m_axi_arburst),
-    .rvalid  (m_axi_rvalid),
-    .rready  (m_axi_rready),
-    .rdata   (m_axi_rdata),
-    .rid     (m_axi_rid),
-    .rresp   (m_axi_rresp),
-    .rlast   (m_axi_rlast)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .domain_reset_ahead (clk_reset_ahead),
+    .cycle              (cycle),
+    .arvalid            (m_axi_arvalid),
+    .arready            (m_axi_arready),
+    .araddr             (m_axi_araddr),
+    .arid               (m_axi_arid),
+    .arlen              (m_axi_arlen),
+    .arsize             (m_axi_arsize),
+    .arburst            (m_axi_arburst),
+    .rvalid             (m_axi_rvalid),
+    .rready             (m_axi_rready),
+    .rdata              (m_axi_rdata),
+    .rid                (m_axi_rid),
+    .rresp              (m_axi_rresp),
+    .rlast              (m_axi_rlast)
   );
 
   // CLOCK GENERATION
@@ -237,15 +239,88 @@ module erc_tb;
   endfunction
 
   // RESET SAMPLES
-  // A domain's synchronized reset follows its pin by two edges, so the logic is in reset at an
-  // edge when the pin was low two edges before it. Handshakes are forbidden at exactly those edges.
-  // In test mode the synchronizers pass the pin through, and the pin at the edge itself decides.
+  // The ctrl_clk domain's synchronized reset follows its pin by two edges, so the logic is in reset
+  // at an edge when the pin was low two edges before it. In test mode the synchronizers pass the
+  // pin through, and the pin at the edge itself decides.
   logic [1:0] rst_samples = 2'b00;         // rst_n at the last two clk edges, bit 0 the latest
   logic [1:0] ctrl_rst_samples = 2'b00;    // ctrl_rst_n at the last two ctrl_clk edges
   bit clk_was_in_reset = 1;
+  bit clk_reset_seen = 0;                  // the power-on reset has reached the clk domain
   longint last_clk_reset_cycle = 0;
   int clk_resets = 0;
   int ctrl_resets = 0;
+
+  // CLK RESET SEQUENCE
+  // The clk domain takes rst_n through a sequence stepped by ctrl_clk. With the pin first sampled
+  // low at clk edge f and high again at edge h, c and d are the first ctrl_clk (even) edges at or
+  // after f+2 and h+2. The AXI4-Lite readies are low from c+2 to d+4 and open again at d+6, and
+  // the clk domain's synchronous resets act from c+5 to d+4. ARVALID is low from f to d+4. The
+  // pin counts as high before power-on.
+  typedef struct {
+    longint fall;                          // f
+    longint close;                         // c+2
+    longint first;                         // c+5
+    longint last;                          // d+4, FOREVER while the pin is low
+  } clk_reset_t;
+
+  clk_reset_t clk_reset_windows [$];
+  logic rst_pin_before = 1'b1;             // rst_n at the last clk edge
+
+  function automatic longint even_edge(input longint clk_edge);
+    return clk_edge + (clk_edge % 2);
+  endfunction
+
+  localparam int SPAN_RESET = 0;
+  localparam int SPAN_CLOSED = 1;
+  localparam int SPAN_ARVALID_LOW = 2;
+
+  function automatic int clk_reset_window(input longint clk_edge, input int span);
+    longint start;
+    foreach (clk_reset_windows[i]) begin
+      start = span == SPAN_RESET ? clk_reset_windows[i].first
+              : span == SPAN_CLOSED ? clk_reset_windows[i].close : clk_reset_windows[i].fall;
+      if (clk_edge >= start && clk_edge <= clk_reset_windows[i].last) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit clk_domain_reset_at(input longint clk_edge);
+    return clk_reset_window(clk_edge, SPAN_RESET) >= 0;
+  endfunction
+
+  function automatic bit axil_reopens_at(input longint clk_edge);
+    if (clk_reset_window(clk_edge, SPAN_CLOSED) >= 0) begin
+      return 0;
+    end
+    foreach (clk_reset_windows[i]) begin
+      if (clk_edge == clk_reset_windows[i].last + 2) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // The closed and reset spans start four or more edges after the samples that set them, so the
+  // ctrl_clk block reads them race-free in the same time step.
+  task automatic sample_clk_reset_pin();
+    longint c;
+    longint d;
+    if (!test_mode && !rst_n && rst_pin_before) begin
+      c = even_edge(cycle + 2);
+      clk_reset_windows.push_back('{fall: cycle, close: c + 2, first: c + 5, last: FOREVER});
+      if (clk_reset_windows.size() > 4) begin
+        void'(clk_reset_windows.pop_front());
+      end
+    end
+    if (rst_n && !rst_pin_before && clk_reset_windows.size() != 0
+        && clk_reset_windows[clk_reset_windows.size() - 1].last == FOREVER) begin
+      d = even_edge(cycle + 2);
+      clk_reset_windows[clk_reset_windows.size() - 1].last = d + 4;
+    end
+    rst_pin_before = rst_n;
+  endtask
 
   // SCOREBOARD STATE
   typedef struct {
@@ -359,6 +434,20 @@ module erc_tb;
   bit axil_hold_in_reset = 0;
   bit axil_skew = 0;
   int pending_history_table = -1;
+
+  // A second slot lets a read be offered while a write is in progress.
+  bit axil_overlap = 0;
+  bit axil_read_active = 0;
+  axil_request_t axil_read_current;
+  bit axil_read_ar_done = 0;
+
+  // AXI4-LITE PORT MONITOR
+  bit axil_address_held = 0;               // AW taken and its B not yet
+  bit axil_data_held = 0;                  // W taken and its B not yet
+  bit axil_read_held = 0;                  // AR taken and its R not yet
+  bit bvalid_waiting = 0;                  // BVALID high without BREADY at the last edge
+  bit rvalid_waiting = 0;
+  bit ctrl_was_in_reset = 1;
 
   // INITIAL VALUES
   initial begin
@@ -803,24 +892,36 @@ module erc_tb;
     logic [31:0] key;
 
     fail_cycle = cycle;
-    clk_in_reset = test_mode ? !rst_n : !rst_samples[1];
+    sample_clk_reset_pin();
+
+    // Before the power-on reset reaches the clk domain its state is unknown, so those edges count
+    // as reset edges for the scoreboard and are not checked.
+    if (test_mode) begin
+      clk_in_reset = !rst_n;
+      reset_begins = clk_in_reset && !clk_was_in_reset;
+    end else begin
+      clk_in_reset = clk_domain_reset_at(cycle);
+      reset_begins = clk_in_reset && !clk_domain_reset_at(cycle - 1);
+    end
+    clk_reset_seen = clk_reset_seen || clk_in_reset;
+    checking = clk_reset_seen;
+    clk_in_reset = clk_in_reset || !clk_reset_seen;
+    clk_reset_ahead <= !test_mode && clk_domain_reset_at(cycle + 2);
     if (trace) begin
       trace_clk_edge(clk_in_reset);
     end
     if (cycle_trace != 0) begin
       write_cycle_trace();
     end
-    checking = cycle >= 2;
     rst_samples <= {rst_samples[0], rst_n};
 
     // RESPONSE PAYLOAD WITH VALID LOW
     // The response register loads only with a beat, so the payload holds while valid is low, in reset
-    // too. The edge before a reset and its first edge can still load a beat that the reset gate hides.
-    // The synchronizers start unknown, so the power-on reset can take until edge 2 to begin.
-    reset_begins = clk_in_reset && !clk_was_in_reset;
+    // too. The edge at which the clk domain enters reset and the next one can still load a beat that
+    // the reset gate hides.
     for (int s = 0; s < SLICES; s++) begin
       beat_now = {rsp_data[s], rsp_keep[s], rsp_tag[s], rsp_port[s], rsp_last[s], rsp_err[s], 1'b0};
-      if (cycle >= 4 && !reset_begins && !reset_began_before && !rsp_valid[s] && beat_now != rsp_before[s]) begin
+      if (checking && !reset_begins && !reset_began_before && !rsp_valid[s] && beat_now != rsp_before[s]) begin
         fail($sformatf("channel %0d changed its payload while valid was low", s));
       end
       rsp_before[s] = beat_now;
@@ -845,6 +946,14 @@ module erc_tb;
       if (m_axi_rvalid && m_axi_rready) begin
         fail("R handshake while the clk domain is in reset");
       end
+    end
+
+    // ARVALID AROUND RST_N
+    // Low with the pin, and after the pin rises until the clk domain's reset has cleared the AR.
+    if (!rst_n && m_axi_arvalid) begin
+      fail("ARVALID high at a clk edge at which rst_n is low");
+    end else if (m_axi_arvalid && !test_mode && clk_reset_window(cycle, SPAN_ARVALID_LOW) >= 0) begin
+      fail("ARVALID high after rst_n rose and before the clk domain left reset");
     end
 
     if (clk_in_reset) begin
@@ -968,7 +1077,7 @@ module erc_tb;
 
     // RESPONSE READY
     for (int s = 0; s < SLICES; s++) begin
-      if (ready_in_reset && (!rst_samples[0] || !rst_n)) begin
+      if (ready_in_reset && (!rst_samples[0] || !rst_n || clk_reset_ahead)) begin
         rsp_ready[s] <= 1'b1;
       end else begin
         rsp_ready[s] <= chance(ready_percent[s]);
@@ -1064,9 +1173,10 @@ module erc_tb;
     bit b_handshake;
     bit ar_handshake;
     bit r_handshake;
+    int window;
 
     ctrl_in_reset = test_mode ? !ctrl_rst_n : !ctrl_rst_samples[1];
-    clk_in_reset = test_mode ? !rst_n : !rst_samples[1];
+    clk_in_reset = test_mode ? !rst_n : clk_domain_reset_at(cycle);
     manager_reset = !ctrl_rst_samples[0];
     ctrl_rst_samples <= {ctrl_rst_samples[0], ctrl_rst_n};
     aw_handshake = s_axil_awvalid && s_axil_awready;
@@ -1083,6 +1193,54 @@ module erc_tb;
         fail($sformatf("AXI4-Lite handshake (AW %0d W %0d B %0d AR %0d R %0d) while %s is in reset", aw_handshake,
                        w_handshake, b_handshake, ar_handshake, r_handshake, ctrl_in_reset ? "ctrl_clk" : "clk"));
       end
+    end
+
+    // RESPONSE VALIDS AND CTRL_RST_N
+    // Both valids are low at every edge at which the pin is low. While it is high they fall only
+    // after their handshake.
+    if (!ctrl_rst_n && (s_axil_bvalid || s_axil_rvalid)) begin
+      fail($sformatf("BVALID %0d RVALID %0d at a ctrl_clk edge at which ctrl_rst_n is low", s_axil_bvalid,
+                     s_axil_rvalid));
+    end
+    if (ctrl_rst_n && bvalid_waiting && !s_axil_bvalid) begin
+      fail("BVALID fell before its handshake while ctrl_rst_n is high");
+    end
+    if (ctrl_rst_n && rvalid_waiting && !s_axil_rvalid) begin
+      fail("RVALID fell before its handshake while ctrl_rst_n is high");
+    end
+    bvalid_waiting = s_axil_bvalid && !s_axil_bready;
+    rvalid_waiting = s_axil_rvalid && !s_axil_rready;
+
+    // READIES ACROSS A CLK RESET
+    // Closed from c+2 to d+4. At d+6 each ready is high unless its own transfer is still held, or
+    // the ctrl_clk domain has only just left its own reset.
+    if (!test_mode && ctrl_cycle >= 2) begin
+      window = clk_reset_window(cycle, SPAN_CLOSED);
+      if (window >= 0 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d inside the closed edges %0d to %0d of a clk reset",
+                       s_axil_awready, s_axil_wready, s_axil_arready, clk_reset_windows[window].close,
+                       clk_reset_windows[window].last));
+      end
+      if (axil_reopens_at(cycle) && ctrl_rst_n && ctrl_rst_samples == 2'b11 && !ctrl_was_in_reset) begin
+        if ((!s_axil_awready && !axil_address_held) || (!s_axil_wready && !axil_data_held)
+            || (!s_axil_arready && !axil_read_held)) begin
+          fail($sformatf("AWREADY %0d WREADY %0d ARREADY %0d at d+6 of a clk reset, with AW %0d W %0d AR %0d held",
+                         s_axil_awready, s_axil_wready, s_axil_arready, axil_address_held, axil_data_held,
+                         axil_read_held));
+        end
+      end
+    end
+
+    // PORT STATE
+    ctrl_was_in_reset = ctrl_in_reset;
+    if (ctrl_in_reset) begin
+      axil_address_held = 0;
+      axil_data_held = 0;
+      axil_read_held = 0;
+    end else begin
+      axil_address_held = (axil_address_held || aw_handshake) && !b_handshake;
+      axil_data_held = (axil_data_held || w_handshake) && !b_handshake;
+      axil_read_held = (axil_read_held || ar_handshake) && !r_handshake;
     end
 
     // TRANSFERS
@@ -1104,7 +1262,10 @@ module erc_tb;
         axil_accepted_at[axil_current.id] = cycle;
         write_accepted(axil_current);
       end
-      if (ar_handshake) begin
+      if (ar_handshake && axil_read_active && !axil_read_ar_done) begin
+        axil_read_ar_done = 1;
+        axil_accepted_at[axil_read_current.id] = cycle;
+      end else if (ar_handshake) begin
         if (!axil_active || axil_current.write || axil_ar_done) begin
           fail("ARREADY taken without a read on offer");
         end
@@ -1125,7 +1286,15 @@ module erc_tb;
           axil_active = 0;
         end
       end
-      if (r_handshake) begin
+      if (r_handshake && axil_read_active && axil_read_ar_done) begin
+        if (s_axil_rresp != 2'b00) begin
+          fail($sformatf("RRESP %0d for a read of %h", s_axil_rresp, axil_read_current.address));
+        end
+        axil_value[axil_read_current.id] = s_axil_rdata;
+        axil_result[axil_read_current.id] = 1;
+        axil_answered_at[axil_read_current.id] = cycle;
+        axil_read_active = 0;
+      end else if (r_handshake) begin
         if (!(axil_active && !axil_current.write && axil_ar_done)) begin
           fail("R response without a read outstanding");
         end else begin
@@ -1149,17 +1318,34 @@ module erc_tb;
       pending_history_table = -1;
       ctrl_resets++;
     end
+    if (manager_reset && axil_read_active && axil_read_ar_done) begin
+      axil_result[axil_read_current.id] = 2;
+      axil_read_active = 0;
+      ctrl_resets++;
+    end
 
     // NEXT TRANSFER
-    if (!axil_active && axil_queue.size() != 0 && (!manager_reset || axil_hold_in_reset)) begin
-      axil_current = axil_queue.pop_front();
-      axil_active = 1;
-      axil_aw_done = 0;
-      axil_w_done = 0;
-      axil_ar_done = 0;
-      axil_accept_cycle = -1;
-      axil_aw_delay = axil_skew ? random_below(3) : 0;
-      axil_w_delay = axil_skew ? random_below(3) : 0;
+    // With overlap, reads take the second slot, so a read posted after a write starts with it.
+    for (int slot = 0; slot < 2; slot++) begin
+      if (axil_queue.size() == 0 || (manager_reset && !axil_hold_in_reset)) begin
+        break;
+      end
+      if (axil_overlap && !axil_queue[0].write) begin
+        if (!axil_read_active) begin
+          axil_read_current = axil_queue.pop_front();
+          axil_read_active = 1;
+          axil_read_ar_done = 0;
+        end
+      end else if (!axil_active) begin
+        axil_current = axil_queue.pop_front();
+        axil_active = 1;
+        axil_aw_done = 0;
+        axil_w_done = 0;
+        axil_ar_done = 0;
+        axil_accept_cycle = -1;
+        axil_aw_delay = axil_skew ? random_below(3) : 0;
+        axil_w_delay = axil_skew ? random_below(3) : 0;
+      end
     end
 
     // DRIVE
@@ -1180,11 +1366,12 @@ module erc_tb;
       end
       s_axil_awvalid <= axil_active && axil_current.write && !axil_aw_done && axil_aw_delay == 0;
       s_axil_wvalid <= axil_active && axil_current.write && !axil_w_done && axil_w_delay == 0;
-      s_axil_arvalid <= axil_active && !axil_current.write && !axil_ar_done;
+      s_axil_arvalid <= (axil_active && !axil_current.write && !axil_ar_done)
+                        || (axil_read_active && !axil_read_ar_done);
       s_axil_awaddr <= axil_current.address;
       s_axil_wdata <= axil_current.data;
       s_axil_wstrb <= axil_current.strobe;
-      s_axil_araddr <= axil_current.address;
+      s_axil_araddr <= axil_read_active ? axil_read_current.address : axil_current.address;
       s_axil_bready <= manager_reset ? 1'b1 : chance(bready_percent);
       s_axil_rready <= manager_reset ? 1'b1 : chance(rready_percent);
     end
@@ -2781,6 +2968,40 @@ module erc_tb;
     end
   endtask
 
+  // The write or read is answered while its ready is held low, and ctrl_rst_n then falls. The valid
+  // must be low at every edge at which the pin is low. The response is lost, and the write has
+  // still taken effect, since its register changed when BVALID rose.
+  task automatic owed_response_reset(input bit write, input real phase);
+    logic [31:0] data;
+    int id;
+    bit done;
+    int waited;
+    data = write ? 32'h0606_0640 : 32'd0;
+    if (write) begin
+      bready_percent = 0;
+    end else begin
+      rready_percent = 0;
+    end
+    id = axil_post(write, desc_address(6, 1), data, 4'hF);
+    waited = 0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && waited < 100) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (!(write ? s_axil_bvalid : s_axil_rvalid)) begin
+      fail($sformatf("no %s response owed before ctrl_rst_n", write ? "write" : "read"));
+    end
+    wait_cycles(5);
+    pulse_reset(0, 1, phase);
+    bready_percent = 100;
+    rready_percent = 100;
+    axil_wait(id, done);
+    if (write) begin
+      shadow_descriptor[6] = apply_descriptor_write(shadow_descriptor[6], 1, data);
+      read_expect(desc_address(6, 1), data);
+    end
+  endtask
+
   task automatic test_reset_axi();
     logic [31:0] keys [$];
     logic [31:0] status;
@@ -2847,6 +3068,11 @@ module erc_tb;
     check_descriptors(0, 15);
     drain();
     check_counters();
+
+    // ctrl_rst_n with a response owed and its ready held low
+    owed_response_reset(1, 0.35);
+    owed_response_reset(0, 1.35);
+    check_descriptors(0, 15);
 
     // rst_n alone in mid-traffic
     send_random(300);
@@ -2974,6 +3200,82 @@ module erc_tb;
     ctrl_rst_n = 1'b1;
   endtask
 
+  // A write of DESC_BASE_LO(5) and a read of CTRL are offered together, with BREADY and RREADY high,
+  // around a reset of rst_n alone at the minimum length. The pin falls between clk edges k and k+1,
+  // with k+3 of the given parity, and the pair is offered for edge c-2 or c, or from c+2 on, when the
+  // readies are closed until d+6.
+  task automatic reset_entry_access(input int parity, input int offer, input logic [31:0] data);
+    longint edge_now;
+    longint k;
+    longint c;
+    longint d;
+    longint target;
+    longint expected;
+    logic [31:0] ctrl_before;
+    logic [31:0] value;
+    int write_id;
+    int read_id;
+    bit write_done;
+    bit read_done;
+    string label;
+
+    axil_read(ADDR_CTRL, ctrl_before);
+    top_up(30);
+    wait_cycles(10);
+    @(posedge clk);
+    #(0.45 * period_ns);
+    edge_now = cycle - 1;
+    k = edge_now + 8;
+    if ((k + 3) % 2 != parity) begin
+      k++;
+    end
+    c = even_edge(k + 3);
+    d = even_edge(k + 8 + 3);
+    target = c + 2 * (offer - 1);
+    expected = offer == 2 ? d + 6 : target;
+    label = $sformatf("rst_n falling after edge %0d (c %0d, d %0d), pair offered for edge %0d", k, c, d, target);
+    $display("reset entry: %s", label);
+
+    // The manager starts a posted transfer at the next ctrl_clk edge and offers it at the one after.
+    axil_overlap = 1;
+    while (edge_now < k + 8) begin
+      if (edge_now == target - 3) begin
+        write_id = axil_post(1, desc_address(5, 1), data, 4'hF);
+        read_id = axil_post(0, ADDR_CTRL, '0, 4'hF);
+      end
+      if (edge_now == k) begin
+        rst_n = 1'b0;
+      end
+      @(posedge clk);
+      #(0.45 * period_ns);
+      edge_now = cycle - 1;
+    end
+    rst_n = 1'b1;
+    axil_wait(write_id, write_done);
+    axil_wait(read_id, read_done);
+    axil_overlap = 0;
+
+    // outcome
+    if (!write_done || !read_done) begin
+      fail($sformatf("%s: write answered %0d, read answered %0d", label, write_done, read_done));
+    end else begin
+      if (axil_accepted_at[write_id] != expected || axil_accepted_at[read_id] != expected) begin
+        fail($sformatf("%s: write taken at %0d and read at %0d, expected %0d", label, axil_accepted_at[write_id],
+                       axil_accepted_at[read_id], expected));
+      end
+      if (axil_value[read_id] != (offer == 2 ? 32'd0 : ctrl_before)) begin
+        fail($sformatf("%s: CTRL read %h, expected %h", label, axil_value[read_id],
+                       offer == 2 ? 32'd0 : ctrl_before));
+      end
+    end
+    axil_read(desc_address(5, 1), value);
+    if (value != (offer == 2 ? data : 32'd0)) begin
+      fail($sformatf("%s: DESC_BASE_LO(5) reads %h after a write of %h", label, value, data));
+    end
+    configure_traffic_tables();
+    drain();
+  endtask
+
   task automatic test_reset_transfers();
     int id;
     bit done;
@@ -3047,6 +3349,13 @@ module erc_tb;
           read_expect(ADDR_CTRL, 32'd1);
         end
         drain();
+      end
+    end
+
+    // register access at reset entry, at both parities of k+3
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offer = 0; offer < 3; offer++) begin
+        reset_entry_access(parity, offer, 32'h5A00_0000 + 32'(3 * parity + offer) * 32'h0001_0020);
       end
     end
     valid_percent = 100;

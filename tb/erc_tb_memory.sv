@@ -2,6 +2,7 @@
 module erc_tb_memory (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         domain_reset_ahead,  // the design's clk domain is in reset at the next edge
   input  longint       cycle,
   input  logic         arvalid,
   output logic         arready,
@@ -32,7 +33,7 @@ module erc_tb_memory (
   int rvalid_percent = 100;
   bit interleave = 1;
   int error_percent = 0;
-  bit reset_stress = 0;             // drive ARREADY and a stray RVALID while in reset
+  bit reset_stress = 0;             // drive ARREADY and a stray RVALID while the design is in reset
   bit hold_data = 0;                // deliver nothing until cleared
   int max_outstanding = 24;
   int row_latency [logic [47:0]];   // fixed latency for a burst at this address
@@ -55,7 +56,7 @@ module erc_tb_memory (
 
   pending_t pending [8][$];
   int outstanding = 0;
-  logic previous_rst_n = 1'b0;
+  logic rvalid_register = 1'b0;
   bit ar_waiting = 0;
   logic [47:0] held_araddr = '0;
   logic [2:0] held_arid = '0;
@@ -92,17 +93,19 @@ module erc_tb_memory (
     return total;
   endfunction
 
+  // The AXI reset rule asks for RVALID low during reset, so the pin gates it.
+  assign rvalid = rvalid_register & rst_n;
+
   initial begin
     arready = 1'b0;
-    rvalid = 1'b0;
     rdata = '0;
     rid = '0;
     rresp = '0;
     rlast = 1'b0;
   end
 
-  // The fabric port resets with ARESETn. Its state clears at every edge that follows a low sample,
-  // the same edges at which the design's own synchronized reset stops every handshake.
+  // The fabric port resets with ARESETn. Its state clears at every edge at which the pin is low, and
+  // a manager may drop ARVALID then.
   always @(posedge clk) begin
     logic in_reset;
     logic [47:0] end_address;
@@ -114,8 +117,7 @@ module erc_tb_memory (
     logic [47:0] beat_address;
     bit beat_error;
 
-    in_reset = !previous_rst_n;
-    previous_rst_n <= rst_n;
+    in_reset = !rst_n;
 
     if (r_active && rvalid && !rready) begin
       rvalid_stall_cycles++;
@@ -130,16 +132,22 @@ module erc_tb_memory (
       ar_waiting = 0;
       r_active = 0;
       current_id = -1;
+    end
+
+    // RESET STRESS
+    // ARREADY and a stray beat are offered while the design's clk domain is in reset. The pin gate
+    // hides the beat until rst_n rises, and the domain stays in reset for several edges after that.
+    if (in_reset || (reset_stress && domain_reset_ahead)) begin
       if (reset_stress) begin
         arready <= 1'b1;
-        rvalid <= 1'b1;
+        rvalid_register <= domain_reset_ahead;
         rid <= 3'(random_below(8));
         rdata <= {8{random_state[31:0]}};
         rresp <= 2'b00;
         rlast <= 1'b1;
       end else begin
         arready <= 1'b0;
-        rvalid <= 1'b0;
+        rvalid_register <= 1'b0;
       end
     end else begin
 
@@ -255,7 +263,7 @@ module erc_tb_memory (
           r_id = pick;
           r_error = beat_error;
           current_id = pick;
-          rvalid <= 1'b1;
+          rvalid_register <= 1'b1;
           rid <= 3'(pick);
           rdata <= beat_data(beat_address);
           if (row_error.exists(entry.address)) begin
@@ -265,10 +273,10 @@ module erc_tb_memory (
           end
           rlast <= item.next_beat == entry.beats - 1;
         end else begin
-          rvalid <= 1'b0;
+          rvalid_register <= 1'b0;
         end
       end else if (!r_active) begin
-        rvalid <= 1'b0;
+        rvalid_register <= 1'b0;
       end
 
       // AR READY
