@@ -126,7 +126,8 @@ run of the testbench.
 Results
 =======
 
-``make equiv`` with ``rtl/FROZEN`` at ``1b6e82fb`` against the working tree of the same RTL:
+``make equiv`` with ``rtl/FROZEN`` at ``a8c1ed72`` against the working tree of the same RTL (commit
+``d372c06``'s bench):
 
 .. list-table::
    :header-rows: 1
@@ -145,23 +146,21 @@ Results
      - 9,623
      - 0
      - 0
-     - 18 s
+     - 8 s
    * - ``erc_top``
-     - 7,438
+     - 7,442
      - 5,554
-     - 12,992
+     - 12,996
      - 0
      - 0
-     - 3 s
+     - 1 s
 
-Both traces were identical. The whole target took 78 s, 74 s of which was the testbench build, with at
-most four threads (two Yosys jobs and a two-job Verilator build). A second run, which reused the build,
-took 33 s.
+Both traces were identical (1,073 lines for ``latency``, 7,653 for ``formats``). The whole target
+took 39 s, 38 s of which was the testbench build, with at most four threads.
 
-We also ran ``equiv/check.sh`` with ``rtl/FROZEN`` set to ``abfde396`` against ``1b6e82fb``, which
-rewrites the rotator's scale and bias select and the descriptor length write. Every compare point was
-proved at both levels (20 s and 5 s). The traces were not compared in that run, because the reference
-traces belong to ``1b6e82fb``.
+An earlier run of ``equiv/check.sh`` with ``rtl/FROZEN`` set to ``abfde396`` against ``1b6e82fb``, a
+revision that rewrites the rotator's scale and bias select and the descriptor length write, proved
+every compare point at both levels (20 s and 5 s), without comparing traces.
 
 ``make equiv-fault`` copies ``rtl/`` to ``build/equiv/fault`` and changes the next state of the
 round-robin register ``port1_first`` in ``erc_slice_arbiter.sv``, so that a port 1 grant no longer
