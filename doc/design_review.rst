@@ -285,9 +285,10 @@ figures (124.5 um slices), so box sizes in the findings are about 4% smaller tha
        pin's synchronizer (``erc_reset_sequence``). The readies close at c+2 and the domain enters
        reset at c+4, so a write taken at c reaches its register first; they reopen at d+6, after the
        domain leaves reset at d+4 (interface specification, Resets).
-     - ``reset_axi`` and ``reset_phases``: a write and a read offered through ``rst_n`` at both parities
-       of the entry edge, and no ``AW``, ``W`` or ``AR`` handshake at any edge at which the ``clk``
-       domain's reset acts, in every run.
+     - ``reset_transfers``: a write of ``DESC_BASE_LO(5)`` and a read of ``CTRL`` offered through six
+       minimum-length ``rst_n`` resets at both parities of k+3, with the handshake edge, the read value
+       and the register checked. In every run: no ``AW``, ``W`` or ``AR`` handshake at an edge at which
+       the ``clk`` domain's reset acts, and the readies low from c+2 to d+4.
    * - DR-27
      - An AR waits with ``ARREADY`` low when ``rst_n`` falls. ``ARVALID``, gated by the synchronized
        reset alone, stayed high at the two edges after the fall while ARESETn was low, against the AXI
@@ -296,6 +297,7 @@ figures (124.5 um slices), so box sizes in the findings are about 4% smaller tha
      - The three valids are also ANDed with their reset pins. The handshakes inside use the valids
        without the pin, so no register samples a pin outside a synchronizer.
      - Monitors in every bench run: each valid is low at every edge at which its pin is low.
+       ``reset_axi`` holds ``BREADY`` or ``RREADY`` low with a response owed when ``ctrl_rst_n`` falls.
    * - DR-28
      - A reset of exactly eight ``clk`` cycles, with an AR waiting, whose fall the synchronizer's first
        stage takes one edge late: the ``clk`` domain entered reset one edge after the pin rose, and the
