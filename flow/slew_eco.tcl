@@ -44,7 +44,8 @@ proc slew_misses {stage clock_limit share} {
     $stage $worst $worst_pin [llength $misses] $clock_pins $clock_limit]
 
   # The report lists pins by slack, so a full one may have left out some that are within the share.
-  set rows_kept 1000
+  # r32's routed top had over 1,000 pins within 5% of a limit at SS, so the list holds 20,000.
+  set rows_kept 20000
   foreach corner $corners {
     sta::redirect_string_begin
     report_check_types -max_slew -scenes $corner -max_count $rows_kept -no_line_splits -digits 3
