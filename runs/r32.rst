@@ -111,3 +111,21 @@ The detailed route started at -238.3 ps, against the flow's own rule that routin
 timing nearly met, for the same reason as r27's: the repaired RTL needs a routed top for its
 sign-off (grid, DRC, LVS, IR drop and the reset paths on extracted wires), and no routed top exists
 on this machine.
+
+Detailed route and ECO stage
+----------------------------
+
+The detailed route ended clean: 0 violations after its eighth guides-tiles iteration (4,634 s on
+eight threads, 1,024,050 um of wire and 546,637 vias), where r27 had ended at its 20th with 13
+violations at the read skid's corner.
+
+The ECO stage then stopped in its first measurement on the extracted top::
+
+   route eco round 1: clock pin slew at typical 185.252 ps at g_strip[2].u_south_strip/fill_credit_out[1]$_SDFF_PN0_/CLK, 35 of 7445 pins over 58.0 ps
+   Error: slew_eco.tcl, 310 route eco round 1: over 1000 pins within 95.0% of their slew limit at slow
+
+The stage reads the slew checks as a list of 1,000 pins by slack and stops when every listed pin is
+within reach of a limit, since pins beyond the list could be missed. The top has more than that, and
+with no round the list only goes to sign-off. The list now holds 20,000 pins (``flow/slew_eco.tcl``).
+The slice's stage reads fewer than 1,000 such pins, so its result is unchanged, but the script is
+among its stage's inputs, and the slice's ECO, final and view stages run again.
