@@ -129,3 +129,8 @@ within reach of a limit, since pins beyond the list could be missed. The top has
 with no round the list only goes to sign-off. The list now holds 20,000 pins (``flow/slew_eco.tcl``).
 The slice's stage reads fewer than 1,000 such pins, so its result is unchanged, but the script is
 among its stage's inputs, and the slice's ECO, final and view stages run again.
+
+The slice's stages after the change gave byte-identical GDS, LEF, Liberty views, netlists and DEF
+(``sha256sum`` against the first rebuild; the SPEF files differ only in their date line), so the top's
+stamps, which count the slice's views by content, did not change, and only the top's ECO stage ran
+again.
