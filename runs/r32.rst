@@ -134,3 +134,32 @@ The slice's stages after the change gave byte-identical GDS, LEF, Liberty views,
 (``sha256sum`` against the first rebuild; the SPEF files differ only in their date line), so the top's
 stamps, which count the slice's views by content, did not change, and only the top's ECO stage ran
 again.
+
+With the longer list the ECO stage ran in 263 s and took no round, as ``flow/erc_top/eco.tcl`` sets.
+It read the extracted routed top (``reports/eco_left.txt`` lists what goes to sign-off):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+     - Pins over 95% of a slew limit
+   * - slow
+     - -121.9 ps
+     - -25.3 ps
+     - 1,270
+   * - typical
+     - -67.2 ps
+     - -51.4 ps
+     - 651
+   * - fast
+     - +179.0 ps
+     - -49.0 ps
+     - 723
+
+The worst slew is 828.0 ps at ``place12704/A`` against 320 ps, and 35 of 7,445 clock pins read over
+58 ps at typical (worst 185.3 ps, ``g_strip[2].u_south_strip/fill_credit_out[1]``). r27's sign-off
+read -224.2 ps of setup at SS. The final stage took 450 s. ``erc_top_routed_r32.png`` shows the routed
+top.
