@@ -163,3 +163,28 @@ The worst slew is 828.0 ps at ``place12704/A`` against 320 ps, and 35 of 7,445 c
 58 ps at typical (worst 185.3 ps, ``g_strip[2].u_south_strip/fill_credit_out[1]``). r27's sign-off
 read -224.2 ps of setup at SS. The final stage took 450 s. ``erc_top_routed_r32.png`` shows the routed
 top.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/erc_top.toml -j 8`` on commit ``868181a`` (about 76 minutes on cores 0 to 7):
+**SIGNOFF FAIL**, 23 checks passed; failed: routing, lvs, record; open: drc, slack, clocks, electrical.
+
+- routing and lvs failed only on their pending rows, which had nothing under them: the router's 13
+  violations and the three shorts of r27 are gone. Both rows are removed.
+- slack: setup -121.0 ps at SS (``m_axi_rdata`` into the read skid, 240 endpoints), output setup
+  -97.7 ps on ``scan_out[24]``; hold -49.5 ps at FF (``m_axi_arready`` into the read manager, 205
+  endpoints), -37.7 ps at TT, -25.3 ps at SS.
+- clocks: port skew passes (48.1 ps); clock pin slew 185.3 ps at TT on 33 of 7,445 pins.
+  ``ctrl_clk`` arrives 19.3 ps after ``clk`` at SS (1,177.6 against 1,158.3 ps) and 19.1 ps at FF,
+  against r27's 120 ps before it.
+- electrical: 875 slews at SS, 436 at TT, 560 at FF (worst ``place12704/A``, 828 ps).
+- drc: only rule M4.W.3 fails, with 9,922 markers, under the pending row now keyed on that rule, so
+  the key takes effect. Where r32's markers lie was not read; r27's all lay inside the SRAM outlines.
+- IR drop 1.14% (limit 2%), power 258.66 mW.
+- record: the figures moved with the new layout (setup, hold, cell area, wire length, exceptions and
+  their endpoints, the new multicycle count). A run with ``--record`` of the checks that give them
+  (placement, routing, slack, exceptions) was started after this run.
+
+``make flat-timing``, ``scan-shift-top``, ``check-plan-final``, ``drc-macro-pins`` and
+``check-figures`` were not run on r32.
