@@ -64,23 +64,22 @@ out of the budget. The block's insertion from its clock pin:
      - e2 views
    * - ``erc_top``
      - SS
-     - 1,220 ps
-     - 1,100 ps
-     - r27 sign-off
+     - 1,158 ps
+     - 1,178 ps
+     - r32 sign-off
    * - ``erc_top``
      - FF
-     - 797 ps
-     - 637 ps
-     - r27 sign-off
+     - 752 ps
+     - 771 ps
+     - r32 sign-off
 
 - The single figures are the clock arrival that sign-off reports for each clock. The ranges run from
   the Liberty view's ``min_clock_tree_path`` (rise) to its ``max_clock_tree_path`` (fall). The top's
   tree takes the midpoint of the view's two paths as the insertion behind a slice's clock pin.
-- r27 is the last routed top. It was built on r26's slice and ended ``SIGNOFF FAIL``, and the top's
-  flow has changed since (r30c has not been routed). Its figures will change with the next routed top,
-  and no top has yet had its Liberty view written.
-- In r27 ``ctrl_clk`` arrives 120 ps before ``clk`` at SS and 160 ps at FF, against the 30 ps that the
-  specification allows at the register bus. This is one of the top's open sign-off items.
+- r32 is the last routed top, built on the rebuilt r26 slice with the current RTL. It ended
+  ``SIGNOFF FAIL`` (``runs/r32.rst``), and no top has yet had its Liberty view written.
+- In r32 ``ctrl_clk`` arrives 19 ps after ``clk`` at SS and at FF, within the 30 ps that the
+  specification allows at the register bus (r27: 120 ps before it at SS).
 - e2 is the slice's ECO stage on r26's routed database, run to its final views on the flow of
   ``a6cf728`` (``runs/eco_slice.rst``). It keeps the tree, and its Liberty view moves by at most 0.7 ps
   from r26's (and by 0.1 ps from e1's, the first ECO run). The top's ECO revision is not built.
