@@ -48,7 +48,9 @@ coverage, mutants and gate simulation ran on the new bench and top-level RTL. Mu
 
 ``make eco-final-slice THREADS=8`` then rebuilt the ECO revision on the rebuilt slice: the ECO stage
 took 1,205 s, and ``flow/eco_count.py`` counts 149 cells added, removed, resized or moved (limit 200),
-as e2 did.
+as e2 did. ``signoff run signoff/erc_slice_eco.toml -j 7`` then gave **SIGNOFF PASS** (30 checks,
+record included) on ``7c7d9ad``. After the slew list change below, the slice's and the ECO's stages
+ran again with byte-identical results, and both sign-offs passed again on ``868181a``.
 
 Top to global route
 -------------------
