@@ -185,8 +185,9 @@ Sign-off of the routed top
   the key takes effect. Where r32's markers lie was not read; r27's all lay inside the SRAM outlines.
 - IR drop 1.14% (limit 2%), power 258.66 mW.
 - record: the figures moved with the new layout (setup, hold, cell area, wire length, exceptions and
-  their endpoints, the new multicycle count). A run with ``--record`` of the checks that give them
-  (placement, routing, slack, exceptions) was started after this run.
+  their endpoints, the new multicycle count). ``signoff run --only placement,routing,slack,exceptions
+  --record`` then wrote r32's 11 figures of those checks to ``runs/signoff.csv``. It read the pending
+  file of ``868181a``, so routing failed there on the row since removed.
 
 ``make flat-timing``, ``scan-shift-top``, ``check-plan-final``, ``drc-macro-pins`` and
 ``check-figures`` were not run on r32.
