@@ -188,46 +188,52 @@ for {set round 1} {1} {incr round} {
     foreach db_buffer $clock_pin_buffers { $db_buffer setDoNotTouch 1 }
   }
 
-  # DATA PIN SLEW
-  # repair_design sees these misses on the extracted wires but inserts nothing (EST-0027, no estimated
-  # parasitics). Each such net gets a buffer beside its driver, which takes over all its loads. The
-  # nets are collected first, since a miss on the driver's own pin would otherwise buffer the new net.
-  set slow_nets {}
-  foreach miss $misses {
-    lassign $miss corner name
-    if {$corner eq "clock"} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { error "slew miss at $corner on $name, which is no instance pin" }
-    set net [get_nets -of_objects $pin]
-    if {$net ni $slow_nets} { lappend slow_nets $net }
-  }
-  foreach net $slow_nets {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {[llength $driver] != 1} { error "net [get_full_name $net] has no single driving cell" }
-    lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
-    set buffer [insert_buffer -net $net -buffer_cell $port_buffer \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_slew_buffer -net_name eco_slew_net]
-    puts "route eco: [get_full_name $buffer] buffers [get_full_name $net] after [get_full_name $driver]"
-    lappend changed [sta::sta_to_db_inst $buffer]
-  }
-
-  # HOLD
-  # The tree stage's margin does not survive every route: r23's slice came out of routing at -2.4 ps
-  # at the fast corner. New hold buffers join the changed cells.
-  if {$hold < 0} {
-    set known {}
-    foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
-    if {[info exists hold_cells]} { unset_dont_use $hold_cells }
-    repair_timing -hold -hold_margin $hold_margin
-    if {[info exists hold_cells]} { set_dont_use $hold_cells }
-    set added 0
-    foreach inst [$block getInsts] {
-      if {[dict exists $known [$inst getName]]} continue
-      lappend changed $inst
-      incr added
+  # A design may bring its own repairs of data slews, setup and hold (eco_repairs in its eco.tcl),
+  # which then take the place of the two below. They get the misses and return the cells they changed.
+  if {[llength [info commands eco_repairs]]} {
+    lappend changed {*}[eco_repairs $misses $hold]
+  } else {
+    # DATA PIN SLEW
+    # repair_design sees these misses on the extracted wires but inserts nothing (EST-0027, no estimated
+    # parasitics). Each such net gets a buffer beside its driver, which takes over all its loads. The
+    # nets are collected first, since a miss on the driver's own pin would otherwise buffer the new net.
+    set slow_nets {}
+    foreach miss $misses {
+      lassign $miss corner name
+      if {$corner eq "clock"} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} { error "slew miss at $corner on $name, which is no instance pin" }
+      set net [get_nets -of_objects $pin]
+      if {$net ni $slow_nets} { lappend slow_nets $net }
     }
-    puts "route eco: $added hold buffers"
+    foreach net $slow_nets {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {[llength $driver] != 1} { error "net [get_full_name $net] has no single driving cell" }
+      lassign [[sta::sta_to_db_inst [$driver instance]] getLocation] x y
+      set buffer [insert_buffer -net $net -buffer_cell $port_buffer \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_slew_buffer -net_name eco_slew_net]
+      puts "route eco: [get_full_name $buffer] buffers [get_full_name $net] after [get_full_name $driver]"
+      lappend changed [sta::sta_to_db_inst $buffer]
+    }
+
+    # HOLD
+    # The tree stage's margin does not survive every route: r23's slice came out of routing at -2.4 ps
+    # at the fast corner. New hold buffers join the changed cells.
+    if {$hold < 0} {
+      set known {}
+      foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+      if {[info exists hold_cells]} { unset_dont_use $hold_cells }
+      repair_timing -hold -hold_margin $hold_margin
+      if {[info exists hold_cells]} { set_dont_use $hold_cells }
+      set added 0
+      foreach inst [$block getInsts] {
+        if {[dict exists $known [$inst getName]]} continue
+        lappend changed $inst
+        incr added
+      }
+      puts "route eco: $added hold buffers"
+    }
   }
 
   # PLACEMENT OF CHANGED CELLS

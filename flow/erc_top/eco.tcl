@@ -5,12 +5,12 @@
 # still filled and its views and GDS are written.
 set eco_leave_misses 1
 
-# No round. Its repairs are not yet right for the top: on a copy of r27 (eco27g) the round's hold
-# cell on the arbiter's shared grant net cost 728.7 ps of setup, and its slew buffers beside the
-# drivers left 1,591 pins over the limit against r27's 393, after a whole detailed route of
-# 7,791 s. The stage therefore only extracts and fills, and every miss goes to sign-off. The
-# settings below serve the round once it is turned on again.
-set eco_rounds 0
+# One round, with the top's own repairs (eco_repairs below). The stage's stock repairs were not right
+# for the top: on a copy of r27 (eco27g) the round's hold cell on the arbiter's shared grant net cost
+# 728.7 ps of setup, and its slew buffers beside the drivers left 1,591 pins over the limit against
+# r27's 393, after a whole detailed route of 7,791 s. Each round costs a whole detailed route (below),
+# so the misses of the one round go to sign-off.
+set eco_rounds 1
 
 # The router reads the whole routed top again and works every box of the die in its first iteration,
 # however few nets changed (about 40 minutes on 8 threads, as long as a full route's).
@@ -54,4 +54,299 @@ proc detailed_route {args} {
   if {$guided == 0} { error "route eco: no net has global route guides to route from" }
   puts "route eco: wires of $destroyed nets taken out; $guided nets have guides; the router routes from them"
   uplevel 1 [list eco_detailed_route_stock {*}$args]
+}
+
+# REPAIRS OF A ROUND
+# flow/slew_eco.tcl calls eco_repairs in place of its own data slew and hold repairs. The round reads
+# timing on the extracted wires of the routed top (a SPEF for each corner), which the resizer cannot
+# use (EST-0027), so each repair here is an edit whose effect the timer reads at once on those wires:
+# a master swap keeps every net and its parasitics, and a hold cell inserted beside a load pin adds
+# only a short net. Every edit is kept only if the timer reads it as better; a pin's slack is the
+# worst over the three corners.
+#
+# r32's sign-off (runs/r32.rst) shows why the round is needed and what it has to do:
+# - setup at SS: the read skid's m_axi_rdata inputs carry up to three hold cells (HB4xp67, 127 to
+#   160 ps each at SS) that the tree stage's hold repair put there on clock estimates; on the extracted
+#   wires the same paths keep 76 to 90 ps of hold slack at FF, so a faster cell in their place gives
+#   setup back;
+# - hold at FF and TT: port inputs (m_axi_arready, m_axi_rresp, rsp*_ready) and paths into the read
+#   manager's queues miss by up to 50 ps, most of them with setup to spare;
+# - slews: 417 nets at SS, some with a weak driver (INVx1, BUFx2) and some whose wire alone is too long.
+# Targets above sign-off's zero: the round's reroute moves every wire a little (the router works the
+# whole top again), and the new nets are read without wires until the round is extracted.
+set eco_setup_target 10.0
+set eco_hold_target 10.0
+set eco_slew_limit 320.0
+
+# Alternative masters of a cell: the same function at every drive and at the L and SL thresholds.
+# Buffers and the hold cells form one family, since either may stand in for the other.
+proc eco_family {master} {
+  global dont_use_cells hold_cells
+  if {![regexp {^(.*?)x(\d*p?\d*f?)_ASAP7_75t_(L|R|SL)$} $master -> base drive vt]} { return {} }
+  if {$base in {BUF HB1 HB2 HB3 HB4}} {
+    set names $hold_cells
+    foreach drive {2 3 4 6f 8 12f} {
+      foreach vt {L SL} { lappend names BUFx${drive}_ASAP7_75t_$vt }
+    }
+  } else {
+    set names {}
+    foreach cell [get_lib_cells -quiet [list */${base}x*_ASAP7_75t_L */${base}x*_ASAP7_75t_SL]] {
+      if {[regexp "^${base}x\[0-9pf\]+_ASAP7_75t_(L|SL)\$" [get_name $cell]]} { lappend names [get_name $cell] }
+    }
+  }
+  set family {}
+  foreach name [lsort -unique $names] {
+    if {$name eq $master} continue
+    set barred 0
+    foreach pattern $dont_use_cells { if {[string match $pattern $name] && $name ni $hold_cells} { set barred 1 } }
+    if {!$barred} { lappend family $name }
+  }
+  return $family
+}
+
+proc eco_slack {pin side} { get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}] }
+
+# A pin or port by its name (an endpoint may be an output port).
+proc eco_pin {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { set pin [get_ports -quiet $name] }
+  if {$pin eq ""} { error "eco: no pin or port $name" }
+  return $pin
+}
+
+# The cells on a path that an edit may touch: no register, macro, clock cell or port.
+proc eco_path_cells {path_end} {
+  set cells {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} continue
+    regexp {([^/]+)$} [get_full_name $pin] -> term
+    if {[[[$inst findITerm $term] getNet] getSigType] eq "CLOCK"} continue
+    if {[string match ICG* [$master getName]]} continue
+    lappend cells [list [$inst getName] [get_full_name $pin]]
+  }
+  return $cells
+}
+
+# SETUP BY SWAPS
+# Each cell of each failing path at the slow corner gets the alternative that gives the endpoint the
+# most setup slack, provided the hold slack at the cell's output stays at the target (or does not get
+# worse where it is already below it) and no slew at its output passes the limit.
+proc eco_setup_swaps {passes} {
+  global eco_setup_target eco_hold_target eco_slew_limit
+  set swapped {}
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
+      -slack_max [expr {$eco_setup_target * 1e-12}] -sort_by_slack]
+    puts "setup swaps, pass $pass: [llength $ends] endpoints below $eco_setup_target ps"
+    if {![llength $ends]} break
+    # Paths are read before any edit, since an edit frees the timer's paths.
+    set work {}
+    foreach path_end $ends { lappend work [list [get_full_name [$path_end pin]] [eco_path_cells $path_end]] }
+    set count 0
+    foreach item $work {
+      lassign $item end_pin entries
+      foreach entry $entries {
+        lassign $entry name out_name
+        set inst [[ord::get_db_block] findInst $name]
+        if {$inst eq "NULL"} continue
+        set end_slack [eco_slack [eco_pin $end_pin] max]
+        if {$end_slack >= $eco_setup_target} break
+        set original [[$inst getMaster] getName]
+        set out [get_pins $out_name]
+        set hold_before [eco_slack $out min]
+        set best $original
+        set best_slack $end_slack
+        foreach option [eco_family $original] {
+          replace_cell $name $option
+          set slack [eco_slack [eco_pin $end_pin] max]
+          set hold [eco_slack $out min]
+          set slew [get_property $out slew_max]
+          if {$slack > $best_slack + 0.5 && $hold >= min($eco_hold_target, $hold_before) && $slew < 0.9 * $eco_slew_limit} {
+            set best $option
+            set best_slack $slack
+          }
+        }
+        replace_cell $name $best
+        if {$best ne $original} {
+          incr count
+          dict set swapped $name [list [expr {[dict exists $swapped $name] ? [lindex [dict get $swapped $name] 0] : $original}] $best]
+          lappend ::eco_changed $inst
+        }
+      }
+    }
+    puts "setup swaps, pass $pass: $count swaps"
+    if {!$count} break
+  }
+  dict for {name masters} $swapped { puts "setup swap: $name [lindex $masters 0] -> [lindex $masters 1]" }
+  return [dict size $swapped]
+}
+
+# HOLD BY CELLS ON CAPTURE BRANCHES
+# For each endpoint below the hold target, a delay cell goes in front of the load pin on its worst
+# hold path that has the most setup slack (nearest the endpoint among equals), so that it delays as
+# few other paths as it can. The cell is the smallest of the delay cells that brings the hold slack
+# there to the target while the setup slack stays at its own target; where none does, the largest that
+# keeps setup goes in and the endpoint is taken again, up to three cells. An endpoint whose pins leave
+# no room for setup is left to sign-off.
+proc eco_hold_cells {} {
+  global eco_setup_target eco_hold_target
+  set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+  set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+    -slack_max [expr {$eco_hold_target * 1e-12}] -sort_by_slack]
+  puts "hold cells: [llength $ends] endpoints below $eco_hold_target ps"
+  set added 0
+  set left {}
+  set end_names [lmap path_end $ends {get_full_name [$path_end pin]}]
+  foreach end_name $end_names {
+    for {set tries 0} {$tries < 3} {incr tries} {
+      set end_pin [eco_pin $end_name]
+      if {[eco_slack $end_pin min] >= $eco_hold_target} break
+      set path [lindex [find_timing_paths -path_delay min -to $end_pin -group_path_count 1 -endpoint_path_count 1] 0]
+      # Candidate load pins: inputs of cells on the path, the endpoint included, no clock pin.
+      set best ""
+      set best_setup -1e9
+      foreach pin [[$path path] pins] {
+        if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "input"} continue
+        if {[sta::is_clock $pin]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[$inst isDoNotTouch]} continue
+        set setup [eco_slack $pin max]
+        if {$setup > $best_setup + 1.0} {
+          set best $pin
+          set best_setup $setup
+        }
+      }
+      if {$best eq "" || $best_setup < $eco_setup_target} {
+        lappend left [format "%s: hold %.1f ps, no load pin on its path with setup to spare" $end_name [eco_slack $end_pin min]]
+        break
+      }
+      set load_name [get_full_name $best]
+      set db_inst [sta::sta_to_db_inst [$best instance]]
+      lassign [$db_inst getLocation] x y
+      set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $best] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_cell -net_name eco_hold_net]
+      set cell_name [get_full_name $cell]
+      set out [get_pins $cell_name/Y]
+      set chosen ""
+      set kept ""
+      foreach option $delay_cells {
+        replace_cell $cell_name $option
+        if {[eco_slack $out max] < $eco_setup_target} break
+        set kept $option
+        if {[eco_slack $out min] >= $eco_hold_target} { set chosen $option; break }
+      }
+      if {$kept eq ""} {
+        remove_buffers [list [get_cells $cell_name]]
+        lappend left [format "%s: hold %.1f ps, the smallest cell at %s breaks setup" $end_name [eco_slack $end_pin min] $load_name]
+        break
+      }
+      replace_cell $cell_name [expr {$chosen ne "" ? $chosen : $kept}]
+      incr added
+      lappend ::eco_changed [sta::sta_to_db_inst $cell]
+      puts [format "hold cell: %s (%s) before %s, hold there %.1f ps, setup %.1f ps" $cell_name \
+        [get_property [get_cells $cell_name] ref_name] $load_name [eco_slack $out min] [eco_slack $out max]]
+      if {$chosen ne ""} break
+    }
+  }
+  foreach line $left { puts "hold left: $line" }
+  return $added
+}
+
+proc eco_worst_slew {pins ports} {
+  set worst 0.0
+  foreach pin [concat $pins $ports] { set worst [expr {max($worst, [get_property $pin slew_max])}] }
+  return $worst
+}
+
+# SLEW
+# A net whose driver's own pin is near the limit gets the smallest stronger driver that brings every
+# pin of the net under 90% of the limit without a hold miss. A net whose wire alone is too long keeps
+# its driver and gets a buffer halfway to each group of its far loads (within 20 um of each other);
+# its new wires are read only once the round is routed and extracted.
+proc eco_slew_repairs {misses} {
+  global eco_slew_limit eco_hold_target port_buffer
+  set nets {}
+  foreach miss $misses {
+    lassign $miss corner name
+    if {$corner eq "clock"} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_ports -quiet $name] }
+    if {$pin eq ""} { error "slew miss at $corner on $name, which is no pin or port" }
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] ni $nets} { lappend nets [get_full_name $net] }
+  }
+  set resized 0
+  set buffered 0
+  foreach net_name $nets {
+    set net [get_nets $net_name]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} { puts "slew: $net_name has no single driving cell pin, left"; continue }
+    set pins [get_pins -of_objects $net -filter "direction == input"]
+    set ports [get_ports -quiet -of_objects $net]
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    set master [[$inst getMaster] getName]
+    if {![$inst isDoNotTouch] && ![[$inst getMaster] isSequential] && [get_property $driver slew_max] > 0.5 * $eco_slew_limit} {
+      set hold_before [eco_slack $driver min]
+      set best ""
+      foreach option [eco_family $master] {
+        replace_cell [$inst getName] $option
+        if {[eco_worst_slew $pins $ports] < 0.9 * $eco_slew_limit && [eco_slack $driver min] >= min($eco_hold_target, $hold_before)} {
+          if {$best eq "" || [[[ord::get_db] findMaster $option] getWidth] < [[[ord::get_db] findMaster $best] getWidth]} { set best $option }
+        }
+      }
+      replace_cell [$inst getName] [expr {$best ne "" ? $best : $master}]
+      if {$best ne ""} {
+        incr resized
+        lappend ::eco_changed $inst
+        puts "slew: $net_name driver [$inst getName] $master -> $best"
+        continue
+      }
+    }
+    # Far loads: those over 90% of the limit, grouped within 20 um.
+    lassign [$inst getLocation] dx dy
+    set groups {}
+    foreach pin $pins {
+      if {[get_property $pin slew_max] < 0.9 * $eco_slew_limit} continue
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set placed 0
+      for {set g 0} {$g < [llength $groups]} {incr g} {
+        lassign [lindex $groups $g] gx gy members
+        if {abs($gx - $x) + abs($gy - $y) < 20000} {
+          lset groups $g [list $gx $gy [concat $members [list $pin]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} { lappend groups [list $x $y [list $pin]] }
+    }
+    foreach group $groups {
+      lassign $group gx gy members
+      set mx [ord::dbu_to_microns [expr {($dx + $gx) / 2}]]
+      set my [ord::dbu_to_microns [expr {($dy + $gy) / 2}]]
+      set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $members -location [list $mx $my] \
+        -buffer_name eco_slew_buffer -net_name eco_slew_net]
+      incr buffered
+      lappend ::eco_changed [sta::sta_to_db_inst $buffer]
+      puts "slew: [get_full_name $buffer] halfway on $net_name to [llength $members] loads"
+    }
+  }
+  return [list $resized $buffered]
+}
+
+proc eco_repairs {misses hold} {
+  # Changed cells are kept as database instances: a hierarchical name as the timer writes it
+  # (with escaped brackets) is not the database's, and a cell missed here would stay locked.
+  set ::eco_changed {}
+  # Slews first: their new nets read without wires until the round is extracted, so they look fast,
+  # and the hold cells after them allow for that.
+  lassign [eco_slew_repairs $misses] resized buffered
+  set swaps [eco_setup_swaps 2]
+  set cells [eco_hold_cells]
+  set changed [lsort -unique $::eco_changed]
+  puts "route eco repairs: $swaps setup swaps, $cells hold cells, $resized slew drivers resized, $buffered slew buffers, [llength $changed] cells changed"
+  return $changed
 }
