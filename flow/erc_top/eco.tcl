@@ -5,15 +5,23 @@
 # still filled and its views and GDS are written.
 set eco_leave_misses 1
 
-# One round, with the top's own repairs (eco_repairs below). The stage's stock repairs were not right
-# for the top: on a copy of r27 (eco27g) the round's hold cell on the arbiter's shared grant net cost
-# 728.7 ps of setup, and its slew buffers beside the drivers left 1,591 pins over the limit against
-# r27's 393, after a whole detailed route of 7,791 s. Each round costs a whole detailed route (below),
-# so the misses of the one round go to sign-off.
-set eco_rounds 1
+# No round. Two ways of repairing have been tried and neither is right yet for the top:
+# - the stage's stock repairs, on a copy of r27 (eco27g): a hold cell on the arbiter's shared grant net
+#   cost 728.7 ps of setup, and slew buffers beside the drivers left 1,591 pins over the limit against
+#   r27's 393, after a whole detailed route of 7,791 s;
+# - the top's own repairs below (eco_repairs), on r32 (r33): 1,419 cells changed took setup at SS from
+#   -121.9 to -58.1 ps read on r32's wires, but the whole detailed route from the guides did not
+#   converge (1,100 violations, 490 of them shorts, after ten iterations, against r32's 0 after eight),
+#   and a trial placement of the same repairs put 126 hold cells and 79 slew buffers between x 500
+#   and 600 um, where the south strip was already full (runs/r33.rst). Next: the new cells spread (padding, a density bound in that area)
+#   before the round is turned on again.
+# With eco_rounds 0 the stage only extracts and fills, and every miss goes to sign-off.
+set eco_rounds 0
 
 # The router reads the whole routed top again and works every box of the die in its first iteration,
-# however few nets changed (about 40 minutes on 8 threads, as long as a full route's).
+# however few nets changed (about 40 minutes on 8 threads, as long as a full route's). r32's routed
+# top, read and routed again unchanged, stopped after 12 minutes with DRT-1231 on
+# g_strip[1].u_south_strip/fill_data[184]$_DFF_P_/SE, as r27's had.
 
 # r27's first round placed 603 new and resized cells among the top's locked cells, and the router
 # stopped twice (DRT-1231) on pins of untouched flops (an SE and an SI pin), each time on another
