@@ -115,3 +115,22 @@ a global route of that trial's touched nets alone (2,620 nets) overflowed nowher
 is local crowding of pins, not global congestion; this is a reading of the placement, not a finding
 of the router. Next: the round's new cells spread (padding, a density bound in that area) and the
 midpoint slew buffers placed on the net's route, before the round is turned on again.
+
+r32's own checks
+----------------
+
+With r32's ECO database and GDS rebuilt byte-identical (``sha256sum`` against the inputs of r32's
+sign-off report), the checks that had not run on r32 ran on commit ``5c4bdf5`` at eight threads:
+
+- ``make flat-timing``: FAIL. Slow func setup -209.7 ps (TNS -18,750.3 ps, 370 endpoints), hold
+  -25.3 ps (11); fast func hold -40.1 ps (139); slow shift hold -23.5 ps (19); fast shift hold
+  -50.3 ps (78). 0 unannotated nets. r27 read -244.4 ps of setup and -109.0 ps of fast func hold.
+- ``make scan-shift-top``: PASS, 35 chains traced with 0 problems, 3,876 shift cycles, 0 mismatches.
+- ``make check-plan-final``: PASS.
+- ``make drc-macro-pins``: PASS, no marker inside the 48 ``fakeram_256x128`` outlines (1,085 markers
+  in the margin outside them, which the check does not count, and the abstract's own pins' 19,552).
+
+A first attempt at the flat timing and scan shift ran two makes side by side with ``THREADS=4``; the
+thread count is part of every stage's stamp, so both started to rebuild the slice from its floorplan
+and were stopped within a minute. The slice's floorplan, which was rewritten, came out byte-identical
+at eight threads in a scratch folder, and the stamps were written again at eight threads.
