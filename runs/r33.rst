@@ -127,10 +127,12 @@ sign-off report), the checks that had not run on r32 ran on commit ``5c4bdf5`` a
   -50.3 ps (78). 0 unannotated nets. r27 read -244.4 ps of setup and -109.0 ps of fast func hold.
 - ``make scan-shift-top``: PASS, 35 chains traced with 0 problems, 3,876 shift cycles, 0 mismatches.
 - ``make check-plan-final``: PASS.
-- ``make drc-macro-pins``: PASS, no marker inside the 48 ``fakeram_256x128`` outlines (1,085 markers
+- ``drc-macro-pins`` (the target's command run directly, with seven threads): PASS, no marker inside the 48 ``fakeram_256x128`` outlines (1,085 markers
   in the margin outside them, which the check does not count, and the abstract's own pins' 19,552).
 
 A first attempt at the flat timing and scan shift ran two makes side by side with ``THREADS=4``; the
 thread count is part of every stage's stamp, so both started to rebuild the slice from its floorplan
 and were stopped within a minute. The slice's floorplan, which was rewritten, came out byte-identical
-at eight threads in a scratch folder, and the stamps were written again at eight threads.
+at eight threads in a scratch folder; the stamps were written again at eight threads, and the dates of
+the files rewritten with unchanged content (the slice's floorplan, the top's netlist) were set back by
+hand so that no later stage is redone.
