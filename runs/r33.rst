@@ -51,9 +51,10 @@ on the SPEF of the three corners, and is kept only when it reads better (``flow/
    320 buffers went halfway between a driver and each group of its far loads.
 3. Setup, two passes over the endpoints under 10 ps at SS: 366 master swaps on their paths, each the
    alternative that gave the endpoint most setup while the hold slack at the cell's output stayed at
-   10 ps (or no worse). Among them, hold cells of the skid's inputs went from ``HB4xp67`` to
-   ``HB1xp67`` to ``HB3xp67`` or to a buffer, and ``AO21x2_L`` to ``AO21x1_SL``. 242 endpoints were
-   under 10 ps before the first pass and 32 before the second.
+   10 ps (or no worse). 242 endpoints were under 10 ps before the first pass and 32 before the second.
+   r33's list of swaps was lost with its log (below); in a trial of the same repairs before it (setup
+   swaps first, targets of 5 ps, 350 swaps) the most common were ``AO21x2_L`` to ``AO21x1_SL`` (81)
+   and the skid's ``HB4xp67`` hold cells to ``HB1xp67`` to ``HB3xp67`` (61) or to a buffer.
 4. Hold, 347 endpoints under 10 ps: 369 delay cells, each before the load pin on the endpoint's
    worst hold path that had most setup slack, the smallest of ``BUFx2`` (SL, L) and ``HB1`` to
    ``HB4xp67`` that reached 10 ps of hold while setup kept 10 ps (126 ``HB1``, 129 ``HB2``, 55
@@ -61,9 +62,11 @@ on the SPEF of the three corners, and is kept only when it reads better (``flow/
    ``u_read_manager/ar_valid`` (-7.5 ps) and ``u_slice1/rsp_ready`` (-3.3 ps), where the smallest cell
    breaks setup.
 
-1,419 cells changed in all. The legalizer moved only those (at most 7.2 um). On r32's SPEF, with the
-new nets read without wires, setup at SS read -58.1 ps (``scan_in[31]``) and its TNS -151 ps,
-against -121.9 ps and -14,440.8 ps; these figures are a forecast, since every wire is routed again.
+1,419 cells changed in all. The legalizer moved only those (at most 7.2 um). The stage reads no
+timing between its repairs and its route. The trial of the same repairs before r33 (setup swaps
+first, 5 ps targets, 1,344 cells changed) was read on r32's SPEF once legalized, with its new nets
+without wires: setup at SS -58.1 ps (``scan_in[31]``), TNS -151 ps, against r32's -121.9 ps and
+-14,440.8 ps. That is a forecast for the trial, not a figure of r33, and every wire is routed again.
 
 The round's detailed route takes every wire off and routes the top from its guides, as the stage's
 wrapper in ``flow/erc_top/eco.tcl`` does. An incremental route of r32's routed top with nothing changed
@@ -91,6 +94,16 @@ The round's route did not converge. Against r32's own detailed route from the sa
      - 1,450
      - 1,100
 
+The router's table after iteration 8 (its log, as read while it ran)::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0     78      0     45      0      6      0      3      0
+   EOL                 40      0     20      0     44      0      5      0      2      0      0
+   Metal Spacing       41      0     54      0     26      0      3      0      4      0      0
+   Recheck              3      0      1      0      0      0      0      0      0      0      0
+   Short              228     13     60      2    151      3     15      1     32      0      1
+   eolKeepOut         150      0     92      0    255      0     48      0     24      0      0
+
 After iteration 8 the 1,450 were 490 shorts (228 on M2, 151 on M4, 60 on M3), 569 end-of-line
 keep-outs, 128 metal spacings, 132 cut spacings and 111 end-of-line spacings, on 1,110,947 um of wire
 (r32: 1,024,050 um; M7 84,424 um against 38,763 um). Iterations had slowed to 10 to 16 minutes each, so
@@ -111,7 +124,10 @@ was not read. A trial of the same repairs on r32's database (a scratch session b
 setup swaps first and targets of 5 ps: 1,344 cells changed) put 126 of its hold cells and 79 of its
 slew buffers between x 500 and 600 um, the centre of the south strip where the read skid and the read
 manager sit and which earlier runs had already found full (``flow/erc_top/backend.tcl``, hold cells);
-a global route of that trial's touched nets alone (2,620 nets) overflowed nowhere. So the likely cause
+a global route of that trial's touched nets alone (2,620 nets) overflowed nowhere.
+``erc_top_eco_trial_r33_centre.png`` shows that trial placement from x 400 to 750 um, the new hold
+cells and slew buffers in magenta: most sit in the south strip under slices 3 and 4, among the read
+manager (red) and the fill router (orange). So the likely cause
 is local crowding of pins, not global congestion; this is a reading of the placement, not a finding
 of the router. Next: the round's new cells spread (padding, a density bound in that area) and the
 midpoint slew buffers placed on the net's route, before the round is turned on again.

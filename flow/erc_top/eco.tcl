@@ -9,12 +9,12 @@ set eco_leave_misses 1
 # - the stage's stock repairs, on a copy of r27 (eco27g): a hold cell on the arbiter's shared grant net
 #   cost 728.7 ps of setup, and slew buffers beside the drivers left 1,591 pins over the limit against
 #   r27's 393, after a whole detailed route of 7,791 s;
-# - the top's own repairs below (eco_repairs), on r32 (r33): 1,419 cells changed took setup at SS from
-#   -121.9 to -58.1 ps read on r32's wires, but the whole detailed route from the guides did not
-#   converge (1,100 violations, 490 of them shorts, after ten iterations, against r32's 0 after eight),
-#   and a trial placement of the same repairs put 126 hold cells and 79 slew buffers between x 500
-#   and 600 um, where the south strip was already full (runs/r33.rst). Next: the new cells spread (padding, a density bound in that area)
-#   before the round is turned on again.
+# - the top's own repairs below (eco_repairs), on r32 (r33): 1,419 cells changed, and the whole
+#   detailed route from the guides did not converge (1,100 violations, 490 of them shorts, after ten
+#   iterations, against r32's 0 after eight). A trial of the same repairs read setup at SS at -58.1 ps
+#   on r32's wires before routing (r32: -121.9 ps) and placed 126 hold cells and 79 slew buffers
+#   between x 500 and 600 um, where the south strip was already full (runs/r33.rst). Next: the new cells spread
+#   (padding, a density bound in that area) before the round is turned on again.
 # With eco_rounds 0 the stage only extracts and fills, and every miss goes to sign-off.
 set eco_rounds 0
 
@@ -72,14 +72,9 @@ proc detailed_route {args} {
 # only a short net. Every edit is kept only if the timer reads it as better; a pin's slack is the
 # worst over the three corners.
 #
-# r32's sign-off (runs/r32.rst) shows why the round is needed and what it has to do:
-# - setup at SS: the read skid's m_axi_rdata inputs carry up to three hold cells (HB4xp67, 127 to
-#   160 ps each at SS) that the tree stage's hold repair put there on clock estimates; on the extracted
-#   wires the same paths keep 76 to 90 ps of hold slack at FF, so a faster cell in their place gives
-#   setup back;
-# - hold at FF and TT: port inputs (m_axi_arready, m_axi_rresp, rsp*_ready) and paths into the read
-#   manager's queues miss by up to 50 ps, most of them with setup to spare;
-# - slews: 417 nets at SS, some with a weak driver (INVx1, BUFx2) and some whose wire alone is too long.
+# What r32's sign-off asked of the round (hold cells on the read skid's inputs that cost setup, hold
+# misses at the ports with setup to spare, weak drivers and long wires) is in runs/r33.rst.
+#
 # Targets above sign-off's zero: the round's reroute moves every wire a little (the router works the
 # whole top again), and the new nets are read without wires until the round is extracted.
 set eco_setup_target 10.0
@@ -281,10 +276,7 @@ proc eco_slew_repairs {misses} {
   foreach miss $misses {
     lassign $miss corner name
     if {$corner eq "clock"} continue
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { set pin [get_ports -quiet $name] }
-    if {$pin eq ""} { error "slew miss at $corner on $name, which is no pin or port" }
-    set net [get_nets -of_objects $pin]
+    set net [get_nets -of_objects [eco_pin $name]]
     if {[get_full_name $net] ni $nets} { lappend nets [get_full_name $net] }
   }
   set resized 0
