@@ -123,8 +123,8 @@ them. Each applies to inputs and outputs alike.
   clock insertion).
 - ``rst_n`` and ``ctrl_rst_n`` have no budget. The top bounds the wire from each pin to its
   synchronizer at 1,000 ps. The paths from each pin to the AXI valids that it gates get one period of
-  its clock less the port's output delay (536 ps to ``m_axi_arvalid``, 1,412 ps to ``s_axil_bvalid``
-  and ``s_axil_rvalid``). The slices take their reset from a top register, and each slice bounds its
+  its clock from pin to port (1,176 ps to ``m_axi_arvalid``, 2,352 ps to ``s_axil_bvalid`` and
+  ``s_axil_rvalid``). The slices take their reset from a top register, and each slice bounds its
   own wire from ``rst_n`` to its synchronizer at 150 ps.
 - In shift mode every data port gets 2,000 ps at both levels.
 - Inside the top, the slice ports get the budgets derived in the port budget notes (Slice port
