@@ -5,18 +5,17 @@
 # still filled and its views and GDS are written.
 set eco_leave_misses 1
 
-# No round. Two ways of repairing have been tried and neither is right yet for the top:
+# One round of the top's own repairs (eco_repairs below). Earlier attempts:
 # - the stage's stock repairs, on a copy of r27 (eco27g): a hold cell on the arbiter's shared grant net
 #   cost 728.7 ps of setup, and slew buffers beside the drivers left 1,591 pins over the limit against
 #   r27's 393, after a whole detailed route of 7,791 s;
-# - the top's own repairs below (eco_repairs), on r32 (r33): 1,419 cells changed, and the whole
-#   detailed route from the guides did not converge (1,100 violations, 490 of them shorts, after ten
-#   iterations, against r32's 0 after eight). A trial of the same repairs read setup at SS at -58.1 ps
-#   on r32's wires before routing (r32: -121.9 ps) and placed 126 hold cells and 79 slew buffers
-#   between x 500 and 600 um, where the south strip was already full (runs/r33.rst). Next: the new cells spread
-#   (padding, a density bound in that area) before the round is turned on again.
-# With eco_rounds 0 the stage only extracts and fills, and every miss goes to sign-off.
-set eco_rounds 0
+# - these repairs on r32 (r33): 1,419 cells changed, and the detailed route from guides that the
+#   incremental global route had laid for the changed nets alone did not converge (1,100 violations
+#   after ten iterations, against r32's 0 after eight). The same placement with every net routed
+#   globally again started the detailed route as r32's own had (runs/r34.rst), so the round now routes
+#   every net globally before its detailed route (the wrapper below), and a halfway slew buffer no
+#   longer lands over a slice (eco_free_point).
+set eco_rounds 1
 
 # The router reads the whole routed top again and works every box of the die in its first iteration,
 # however few nets changed (about 40 minutes on 8 threads, as long as a full route's). r32's routed
@@ -38,10 +37,12 @@ set eco_route_attempts 8
 # Each attempt on r27 cost up to a whole first iteration (attempt 2 reached 60% of iteration 0 in
 # about 110 minutes before it stopped on u_fill_router/u_read_skid/out_data[252]/SI), so the retries
 # had no bound. The router reads the guides of every net and assigns tracks over the whole die even
-# when one net changed. Here every net loses its wires before the router runs and keeps its global
-# route guides (the incremental global route renews those of the touched nets), so the router routes
-# the top from the guides as the detailed route stage does: no pin is read back behind another net's
-# wire, and the round takes as long as that stage (r27: 10,494 s on 8 threads to iteration 20).
+# when one net changed. Here every net loses its wires and is routed globally again, with the global
+# route stage's settings, before the router runs, so that the router routes the top from guides laid
+# for all nets together, as the global and detailed route stages do: no pin is read back behind
+# another net's wire, and the round takes as long as those stages' routing (r32: 4,634 s of detailed
+# route on 8 threads). The incremental global route's guides for the changed nets alone, routed
+# around the others, did not converge in r33.
 # Top-only for now: the stock command is wrapped here, since flow/slew_eco.tcl is also the slice's.
 set route_end_iteration 20
 if {![llength [info commands eco_detailed_route_stock]]} {
@@ -60,7 +61,11 @@ proc detailed_route {args} {
     incr destroyed
   }
   if {$guided == 0} { error "route eco: no net has global route guides to route from" }
-  puts "route eco: wires of $destroyed nets taken out; $guided nets have guides; the router routes from them"
+  puts "route eco: wires of $destroyed nets taken out; $guided nets had guides"
+  # Every net is routed globally again, as in the global route stage, so that the changed nets' guides
+  # are laid out with all the others rather than around them.
+  global_route -congestion_report_file $::report_dir/congestion_eco_full.rpt -congestion_iterations 10 \
+    -allow_congestion -verbose
   uplevel 1 [list eco_detailed_route_stock {*}$args]
 }
 
@@ -325,8 +330,9 @@ proc eco_slew_repairs {misses} {
     }
     foreach group $groups {
       lassign $group gx gy members
-      set mx [ord::dbu_to_microns [expr {($dx + $gx) / 2}]]
-      set my [ord::dbu_to_microns [expr {($dy + $gy) / 2}]]
+      lassign [eco_free_point $dx $dy $gx $gy] px py
+      set mx [ord::dbu_to_microns $px]
+      set my [ord::dbu_to_microns $py]
       set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $members -location [list $mx $my] \
         -buffer_name eco_slew_buffer -net_name eco_slew_net]
       incr buffered
@@ -335,6 +341,58 @@ proc eco_slew_repairs {misses} {
     }
   }
   return [list $resized $buffered]
+}
+
+# A point for a buffer between a driver at (dx, dy) and its loads at (gx, gy), in database units: the
+# midpoint, or where that lies over a slice, the point of the straight line or of the two L-shaped
+# routes nearest the midpoint that lies outside every slice and 2 um clear of it. The top's cells sit
+# only in the strips and channels, and a midpoint over a slice was legalized to the nearest free site
+# at the slice's edge, where r33's trial crowded the centre of the south strip.
+proc eco_free_point {dx dy gx gy} {
+  if {![info exists ::eco_block_boxes]} {
+    set clear [ord::microns_to_dbu 2.0]
+    set ::eco_block_boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      lappend ::eco_block_boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+    if {![llength $::eco_block_boxes]} { error "eco_free_point: no slice found in the block" }
+  }
+  set boxes $::eco_block_boxes
+  set routes [list [list $dx $dy $gx $gy] [list $dx $dy $dx $gy $gx $gy] [list $dx $dy $gx $dy $gx $gy]]
+  set best {}
+  set best_distance -1
+  set mx [expr {($dx + $gx) / 2}]
+  set my [expr {($dy + $gy) / 2}]
+  foreach route $routes {
+    # Forty steps along each segment of each route.
+    set segments {}
+    for {set i 0} {$i + 3 < [llength $route]} {incr i 2} {
+      lappend segments [lrange $route $i [expr {$i + 3}]]
+    }
+    foreach segment $segments {
+      lassign $segment x1 y1 x2 y2
+      for {set k 0} {$k <= 40} {incr k} {
+        set x [expr {$x1 + ($x2 - $x1) * $k / 40}]
+        set y [expr {$y1 + ($y2 - $y1) * $k / 40}]
+        set inside 0
+        foreach box $boxes {
+          lassign $box bx1 by1 bx2 by2
+          if {$x > $bx1 && $x < $bx2 && $y > $by1 && $y < $by2} { set inside 1; break }
+        }
+        if {$inside} continue
+        set distance [expr {abs($x - $mx) + abs($y - $my)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best [list $x $y]
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {![llength $best]} { return [list $dx $dy] }
+  return $best
 }
 
 proc eco_repairs {misses hold} {
