@@ -129,6 +129,15 @@ scan-shift-top: final-top
 scan-shift-fault: final-slice
 	! tests/scan/run.sh --fault=swap slice
 
+# The proof behind the function mode's setup false path from scan_in (flow/sdc/erc_top.func.sdc); the
+# fault ties scan_en and test_mode high, as in shift, where scan_in reaches the chains.
+.PHONY: scan-func-proof scan-func-proof-fault
+scan-func-proof: final-top
+	tests/scan/func_setup_proof.sh
+
+scan-func-proof-fault: final-top
+	! tests/scan/func_setup_proof.sh --fault
+
 # Reads both runs' reports, whatever their verdicts.
 check-figures: signoff-top-run
 	$(PYTHON) tests/figures/check_figures.py
@@ -152,7 +161,7 @@ drc-macro-pins-fault: final-top
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/no_pins --fault no-pins; test $$? = 1
 	$(DRC_MACRO_PINS) --out build/drc_macro_pins/narrow_pins --fault narrow-pins; test $$? = 1
 
-SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top drc-macro-pins \
+SIGNOFF_PARTS := signoff-slice signoff-top formal-bus equiv flat-timing check-plan-final four-state check-figures scan-shift-slice scan-shift-top scan-func-proof drc-macro-pins \
   signoff-slice-eco eco-count-slice scan-shift-slice-eco eco-bench eco-trace formal-mutants
 signoff:
 	$(MAKE) -k THREADS=$(THREADS) $(SIGNOFF_PARTS)

@@ -157,6 +157,15 @@ checks above. So were the top's goals, which only the full sign-off run judges n
    * - Scan shift simulation on a bad input
      - ``make scan-shift-fault``
      - by hand
+   * - Proof behind the function mode's setup false path from ``scan_in``: with ``scan_en`` and
+       ``test_mode`` low, ABC's simplification of each final netlist leaves no cell and no output in
+       the cone of ``scan_in`` (the slice alone, then the top with each slice as a stub whose outputs
+       are free)
+     - ``make scan-func-proof``
+     - ``make signoff``
+   * - The same proof with ``scan_en`` and ``test_mode`` high, which must fail
+     - ``make scan-func-proof-fault``
+     - by hand
    * - Hand-off views: manifest and SDC read-back, each on a bad input
      - ``make views-manifest-fault``, ``views-sdc-fault``
      - by hand

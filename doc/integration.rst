@@ -126,7 +126,12 @@ them. Each applies to inputs and outputs alike.
   its clock from pin to port (1,176 ps to ``m_axi_arvalid``, 2,352 ps to ``s_axil_bvalid`` and
   ``s_axil_rvalid``). The slices take their reset from a top register, and each slice bounds its
   own wire from ``rst_n`` to its synchronizer at 150 ps.
-- In shift mode every data port gets 2,000 ps at both levels.
+- In shift mode every data port gets 2,000 ps at both levels. In function mode the top's scan ports
+  take 10 ps outside, and the slices' chain bits (3 to 34) have setup false from ``scan_in`` and to
+  ``scan_out``: ``scan_en`` and ``test_mode`` are low there, so no register reads ``scan_in`` (``make
+  scan-func-proof``), and ``scan_out`` carries function-mode state that the chip does not sample
+  (``doc/interface.rst``, port table). Hold stays timed, and so do the top's own chain bits (0 to 2),
+  whose chain 2 is on ``ctrl_clk``.
 - Inside the top, the slice ports get the budgets derived in the port budget notes (Slice port
   budgets). In the ECO revision ``req0_spare`` gets 600 ps instead of the 200 ps of the other request
   inputs.

@@ -62,12 +62,14 @@ Clocks, resets and test
      - in
      - 35
      - its chain's
-     - Chain inputs. Bits 2:0 are the top's chains, bit 3+4s+c is chain c of slice s.
+     - Chain inputs. Bits 2:0 are the top's chains, bit 3+4s+c is chain c of slice s. Not read in
+       function (``scan_en`` and ``test_mode`` low).
    * - ``scan_out``
      - out
      - 35
      - its chain's
-     - Chain outputs, numbered as ``scan_in``. Low until scan insertion.
+     - Chain outputs, numbered as ``scan_in``. Low until scan insertion. Valid only in shift
+       (``scan_en`` high): in function they carry the last chain flops' state and are not sampled.
 
 Lookup ports
 ------------

@@ -63,12 +63,31 @@ set_output_delay {*}$control_outside -min 0 [get_ports -filter "direction == out
 
 # Scan ports
 # They carry nothing in this mode and have no budget of their own. The sign-off's sdc check rejects a
-# maximum of 0 for them ("max above 0"), so they take 10 ps outside; the chains of slice 7 cross the
-# whole die to the west edge (r20: -56.1 ps with 100 ps outside).
+# maximum of 0 for them ("max above 0"), so they take 10 ps outside.
 set_input_delay {*}$outside -max 10 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The slices' chains are bits 3 to 34 of scan_in and scan_out (doc/interface.rst). Bits 0 to 2 are the
+# top's own chains and stay timed: chain 2 holds the ctrl_clk registers, so its port paths cross
+# between the clocks, and sign-off's constrained check wants a bound on every crossing path.
+set slice_scan_in {}
+set slice_scan_out {}
+for {set bit 3} {$bit < 35} {incr bit} {
+  lappend slice_scan_in [get_ports "scan_in\[$bit\]"]
+  lappend slice_scan_out [get_ports "scan_out\[$bit\]"]
+}
+# Setup from the slices' scan_in bits is false in this mode: with scan_en and test_mode at 0 (case
+# analysis above), no register and no output depends on scan_in, as make scan-func-proof proves on the
+# final netlists (tests/scan/func_setup_proof.sh). Slice 7's chains cross the whole die from the west
+# edge (r32: -101.1 ps at SS with 10 ps outside). Hold stays timed.
+set_false_path -setup -from $slice_scan_in
+# Setup to the slices' scan_out bits is false in this mode: the chain outputs are read only in shift
+# mode (doc/interface.rst, port table), which times them against its 10 ns period; in this mode they
+# carry the last chain flops' function-mode state, which nothing outside reads. This rests on the
+# interface's rule, not on a proof of the design (r32: -97.7 ps at SS on scan_out[24]). Hold stays
+# timed.
+set_false_path -setup -to $slice_scan_out
 
 # REGISTER BUS
 # The bus's address and data registers (ctrl_clk) reach clk registers only through the write strobe
