@@ -14,7 +14,11 @@ set eco_leave_misses 1
 #   after ten iterations, against r32's 0 after eight). The same placement with every net routed
 #   globally again started the detailed route as r32's own had (runs/r34.rst), so the round now routes
 #   every net globally before its detailed route (the wrapper below), and a halfway slew buffer no
-#   longer lands over a slice (eco_free_point).
+#   longer lands over a slice (eco_free_point);
+# - r34, the same on r32 with that global route: the detailed route ended clean after its ninth
+#   iteration, but hold cells for slice pins stood at the slices' origins, up to 205 um from the pin,
+#   and setup at SS read -750.6 ps after the round. New cells now go by the pin's own place
+#   (eco_pin_point).
 set eco_rounds 1
 
 # The router reads the whole routed top again and works every box of the die in its first iteration,
@@ -232,8 +236,7 @@ proc eco_hold_cells {} {
         break
       }
       set load_name [get_full_name $best]
-      set db_inst [sta::sta_to_db_inst [$best instance]]
-      lassign [$db_inst getLocation] x y
+      lassign [eco_pin_point $best] x y
       set cell [insert_buffer -buffer_cell [lindex $delay_cells 0] -load_pins [list $best] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_cell -net_name eco_hold_net]
@@ -312,11 +315,11 @@ proc eco_slew_repairs {misses} {
       }
     }
     # Far loads: those over 90% of the limit, grouped within 20 um.
-    lassign [$inst getLocation] dx dy
+    lassign [eco_pin_point $driver] dx dy
     set groups {}
     foreach pin $pins {
       if {[get_property $pin slew_max] < 0.9 * $eco_slew_limit} continue
-      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      lassign [eco_pin_point $pin] x y
       set placed 0
       for {set g 0} {$g < [llength $groups]} {incr g} {
         lassign [lindex $groups $g] gx gy members
@@ -343,12 +346,8 @@ proc eco_slew_repairs {misses} {
   return [list $resized $buffered]
 }
 
-# A point for a buffer between a driver at (dx, dy) and its loads at (gx, gy), in database units: the
-# midpoint, or where that lies over a slice, the point of the straight line or of the two L-shaped
-# routes nearest the midpoint that lies outside every slice and 2 um clear of it. The top's cells sit
-# only in the strips and channels, and a midpoint over a slice was legalized to the nearest free site
-# at the slice's edge, where r33's trial crowded the centre of the south strip.
-proc eco_free_point {dx dy gx gy} {
+# The slices' outlines, 2 um wider on each side, in database units.
+proc eco_block_boxes {} {
   if {![info exists ::eco_block_boxes]} {
     set clear [ord::microns_to_dbu 2.0]
     set ::eco_block_boxes {}
@@ -358,9 +357,38 @@ proc eco_free_point {dx dy gx gy} {
       lappend ::eco_block_boxes [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
         [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
     }
-    if {![llength $::eco_block_boxes]} { error "eco_free_point: no slice found in the block" }
+    if {![llength $::eco_block_boxes]} { error "eco_block_boxes: no slice found in the block" }
   }
-  set boxes $::eco_block_boxes
+  return $::eco_block_boxes
+}
+
+# Where a pin is, in database units: the centre of its shapes, not its cell's origin, since a slice's
+# origin lies up to 205 um from its pins (r34 put hold cells for slice pins at the slice's corner,
+# and their output wires read up to 1,754 ps of slew at SS). A point over a slice is taken to the
+# nearest edge of that slice's widened outline, where the top's cells can stand.
+proc eco_pin_point {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { error "eco_pin_point: [get_full_name $pin] is no instance pin" }
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} { error "eco_pin_point: [get_full_name $pin] has no shape to place by" }
+  foreach box [eco_block_boxes] {
+    lassign $box x1 y1 x2 y2
+    if {$x <= $x1 || $x >= $x2 || $y <= $y1 || $y >= $y2} continue
+    set edges [list [list [expr {$x - $x1}] $x1 $y] [list [expr {$x2 - $x}] $x2 $y] \
+      [list [expr {$y - $y1}] $x $y1] [list [expr {$y2 - $y}] $x $y2]]
+    lassign [lindex [lsort -integer -index 0 $edges] 0] - x y
+    break
+  }
+  return [list $x $y]
+}
+
+# A point for a buffer between a driver at (dx, dy) and its loads at (gx, gy), in database units: the
+# midpoint, or where that lies over a slice, the point of the straight line or of the two L-shaped
+# routes nearest the midpoint that lies outside every slice and 2 um clear of it. The top's cells sit
+# only in the strips and channels, and a midpoint over a slice was legalized to the nearest free site
+# at the slice's edge, where r33's trial crowded the centre of the south strip.
+proc eco_free_point {dx dy gx gy} {
+  set boxes [eco_block_boxes]
   set routes [list [list $dx $dy $gx $gy] [list $dx $dy $dx $gy $gx $gy] [list $dx $dy $gx $dy $gx $gy]]
   set best {}
   set best_distance -1
