@@ -15,7 +15,7 @@ set eco_leave_misses 1
 #   globally again started the detailed route as r32's own had (runs/r34.rst), so the round now routes
 #   every net globally before its detailed route (the wrapper below), and a halfway slew buffer no
 #   longer lands over a slice (eco_free_point);
-# - r34, the same on r32 with that global route: the detailed route ended clean after its ninth
+# - r34, the same on r32 with that global route: the detailed route ended clean after its eighth
 #   iteration, but hold cells for slice pins stood at the slices' origins, up to 205 um from the pin,
 #   and setup at SS read -750.6 ps after the round. New cells now go by the pin's own place
 #   (eco_pin_point).
