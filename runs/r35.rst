@@ -85,8 +85,59 @@ pin buffers, 304 slew drivers resized, 372 halfway slew buffers, 494 setup swaps
 119 of them before slice pins, now placed by the pin (the legalizer moved none more than 9.3 um).
 Three hold endpoints were left where the smallest cell broke setup, all on slices' ``rsp_ready``
 (0.2, 6.2 and 9.4 ps of hold, above zero). The global route of every net ended with 782 overflows.
-The detailed route read 29,554 violations after iteration 0 and 4,473 after iteration 1 (r34:
-30,761 and 4,259), and 3,057 at 90% of iteration 2, where the iterations took about half an hour
-each on eight threads. The stage was still routing when this record was committed and did not run to
-its end; its round's timing and r35's sign-off are not yet read. The stage runs again from r35's
-routed database (``make final-top THREADS=8``).
+The detailed route ended clean after its ninth iteration:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 9 9 9 9 9 9 9 9 9
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 29,554
+     - 4,473
+     - 3,160
+     - 258
+     - 65
+     - 32
+     - 31
+     - 17
+     - 0
+
+The stage's reading of the round on its extracted wires:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Corner
+     - Worst setup
+     - Worst hold
+     - Pins over a slew limit
+   * - slow
+     - -93.1 ps (before: -126.4 ps)
+     - -34.4 ps
+     - 275
+   * - typical
+     - +19.0 ps
+     - -33.5 ps
+     - 118
+   * - fast
+     - +161.9 ps
+     - -35.3 ps
+     - 134
+
+18 clock pins read over 60 ps at typical, the worst 162.1 ps at
+``g_strip[7].u_south_strip/miss_addr_out[18]`` (before the round: 44 over 58 ps, worst 218.0 ps). The
+worst slew at SS is 611.3 ps at ``u_axil/_269_/Y``. The round closes neither setup, hold, slews nor
+clock pin slew; the 545 misses left are in ``reports/eco_left.txt``. The ECO stage took 6,656 s and the final stage 385 s (GDS written); r35's sign-off has not
+run. The next
+steps: the full sign-off, then the paths left read from it.

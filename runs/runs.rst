@@ -384,11 +384,11 @@ listed; after it, hold is read with the slow and fast corners loaded.
    * - r35
      - erc_top
      - 6
-     - the top from its floorplan with the scan ports' setup false in function mode; ECO round with new cells placed by their pins (not finished)
+     - the top from its floorplan with the scan ports' setup false in function mode; ECO round with new cells placed by their pins
      - -126.4 on extracted wires before the ECO round (global route -158.1 after its repairs); hold -47.3 at TT
      - -16,969.8 at global route
      - overflow 604; 1 router violation after iteration 20
-     - ECO round: 1,623 cells changed, detailed route stopped in iteration 2 (4,473 after iteration 1) by the session's end; ``r35.rst``
+     - ECO round: 1,623 cells changed, 0 router violations after iteration 8, then -93.1 at SS, hold -35.3 at FF, 275 slews at SS, 18 clock pins over 60 ps; final stage to GDS; sign-off not run; ``r35.rst``
 
 r01 and r03 ran on RTL that no commit holds (the slice control and top while they were being
 written). r02 ran on commit ``23c1b21``; r04 and r05 on commit ``67e11e4``. r06 and r07 ran on the
@@ -417,5 +417,5 @@ r27s on the tree stage of ``d267fc8`` and its global route stage in a scratch fo
 ``6e1383e`` (its detailed route on the flow of ``dec88b7``, its ECO and final stage on ``43cb3e6``); r27's full sign-off run is ``make signoff`` on commit ``81da803``. r28s ran a
 scratch copy of ``6e1383e``'s global route stage with the balance described in its record on r27's
 ``5_cts.odb``; the copy is not in the flow. r29 ran the flow of ``8568d6c`` to global route in a build of its own, and r29b the same scratch stage on r29's ``5_cts.odb``; both are recorded in ``r29.rst``. r30 and r30c ran the flow of branch ``r30`` (commits ``12b4574`` to ``359fbed``, recorded in ``r30.rst``) in a build of their own; eco27 and eco27g are recorded in ``eco_top_r27.rst``, eco27g on the ECO stage of ``a62a503`` in a scratch folder. r31 ran the tree and global route stages of ``a62a503`` on r30c's placement (``r31.rst``). r33 ran the top's ECO stage of ``10b9e35`` on r32's routed database (``r33.rst``). r34 ran the top's ECO stage of ``3e4d697`` on r32's routed database in a build of its own, and its sign-off on that commit (``r34.rst``). r35 ran the top's flow of ``17a98dc`` to detailed route and its ECO stage of ``0b331b5`` (``r35.rst``). r32 ran the slice's flow of ``79b0c0a`` and its ECO stage of ``a6cf728`` (unchanged since), and the top's flow of ``d372c06`` (``r32.rst``). e1 ran the slice's ECO stage of ``16afdbe`` and its sign-off configuration of ``a62a503``, e2 the stage of ``a6cf728`` with the sign-off of ``422552d`` and ``f048d36`` (``eco_slice.rst``). Pictures:
-``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_top_global_route_r27.png`` (r27 at global route), ``erc_top_routed_r27.png`` (r27's final), ``erc_top_global_route_r29.png`` (r29 at global route), ``erc_top_placed_r30_centre.png`` and ``erc_top_placed_r30c_centre.png`` (r30 and r30c placed, the top's units in colour), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_top_global_route_r32.png`` (r32 at global route), ``erc_top_routed_r32.png`` (r32's final), ``erc_top_eco_trial_r33_centre.png`` (a trial placement of r33's repairs, x 400 to 750 um), ``erc_top_eco_r34_centre.png`` (r34's ECO database, x 400 to 750 um), ``erc_slice_placed_r12.png`` (r12,
+``erc_slice_placed.png`` and ``erc_top_placed.png`` (r04 and r05), ``erc_slice_routed_r26.png`` (r26), ``erc_top_global_route_r27.png`` (r27 at global route), ``erc_top_routed_r27.png`` (r27's final), ``erc_top_global_route_r29.png`` (r29 at global route), ``erc_top_placed_r30_centre.png`` and ``erc_top_placed_r30c_centre.png`` (r30 and r30c placed, the top's units in colour), ``erc_slice_cts.png`` (r07), ``erc_top_placed_scan.png`` (r10), ``erc_top_global_route_r32.png`` (r32 at global route), ``erc_top_routed_r32.png`` (r32's final), ``erc_top_eco_trial_r33_centre.png`` (a trial placement of r33's repairs, x 400 to 750 um), ``erc_top_eco_r34_centre.png`` (r34's ECO database, x 400 to 750 um), ``erc_top_routed_r35.png`` (r35's ECO database), ``erc_slice_placed_r12.png`` (r12,
 the strip north of the arrays at its density limit).
