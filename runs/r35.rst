@@ -112,7 +112,15 @@ The detailed route ended clean after its ninth iteration:
      - 17
      - 0
 
-The stage's reading of the round on its extracted wires:
+The stage's reading of the round on its extracted wires (its log, ``logs/slew_eco.log``)::
+
+   route eco round 2: clock pin slew at typical 162.134 ps at g_strip[7].u_south_strip/miss_addr_out[18]$_DFF_P_/CLK, 18 of 7445 pins over 60.0 ps
+   route eco round 2: slew at slow 611.3 ps (limit 320) at u_axil/_269_/Y, 275 pins over 100% of their limit
+   route eco round 2: worst setup slack at slow -93.1 ps, hold -34.4 ps
+   route eco round 2: worst setup slack at typical 19.0 ps, hold -33.5 ps
+   route eco round 2: worst setup slack at fast 161.9 ps, hold -35.3 ps
+   route eco round 2: 545 slew misses, worst hold -35.3 ps, 0 router violations
+
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +146,8 @@ The stage's reading of the round on its extracted wires:
 18 clock pins read over 60 ps at typical, the worst 162.1 ps at
 ``g_strip[7].u_south_strip/miss_addr_out[18]`` (before the round: 44 over 58 ps, worst 218.0 ps). The
 worst slew at SS is 611.3 ps at ``u_axil/_269_/Y``. The round closes neither setup, hold, slews nor
-clock pin slew; the 545 misses left are in ``reports/eco_left.txt``. The ECO stage took 6,656 s and the final stage 385 s (GDS written); r35's sign-off has not
-run. Commit ``89f0466`` then mended a comment in ``flow/erc_top/eco.tcl``, which is among the ECO
+clock pin slew; the 545 misses left are in ``reports/eco_left.txt``. The ECO stage took 6,656 s
+and the final stage 385 s (GDS written); r35's sign-off has not run. Commit ``89f0466`` then mended a comment in ``flow/erc_top/eco.tcl``, which is among the ECO
 stage's inputs; the stage's stamp in the build was written again for that content and its date set
 back by hand, so that make does not redo a stage whose commands did not change. The next steps: the
 full sign-off, then the paths left read from it.
