@@ -32,6 +32,17 @@ unit:
 	$(PYTHON) tests/unit/datapath/run.py --lanes 6 --seeds 1
 	$(MAKE) -C tests/unit/slice test
 
+# TOP UNIT BENCH
+# The top's RTL with behavioural slices, at one seed. It reads what the sign-off bench cannot, since
+# that bench also runs on the final netlist: there the scan chains replace the RTL's low scan_out.
+# The fault target must pass: it plants the top's scan_out bits high and passes only if the bench fails.
+.PHONY: unit-top unit-top-scan-fault
+unit-top:
+	$(MAKE) -C tests/unit/top test JOBS=$(THREADS) BUILD=$(CURDIR)/build/unit_top
+
+unit-top-scan-fault:
+	$(PYTHON) tests/unit/top/mutants.py --build build/unit_top/faults --jobs $(THREADS) top_scan_out
+
 # FOUR-STATE SIMULATION
 four-state:
 	tests/four_state/run.sh
@@ -323,7 +334,7 @@ ci:
 	$(PYTHON) tests/ci_steps.py --cores $(CI_CORES)
 
 # CHECKS OUTSIDE CI
-test: check-model unit
+test: check-model unit unit-top
 
 test-all: test equiv four-state equiv-fault four-state-fault formal-bus-fault check-figures-fault
 

@@ -51,6 +51,16 @@ free cores. The flow steps share one thread count, because it is part of each st
      - ``make early-top``: synthesis of the top and ``signoff run --early`` on its netlist
      - 1
      -
+   * - top-unit
+     - ``make unit-top``: the top's unit bench (its RTL with behavioural slices) at one seed, which
+       also checks that every ``scan_out`` bit is low at every ``clk`` edge before scan insertion
+     - 1
+     -
+   * - top-unit-scan-fault
+     - ``make unit-top-scan-fault``: the same bench on the top's RTL with its three ``scan_out`` bits
+       tied high; passes only if the bench fails
+     - 1
+     -
    * - slice-place-global
      - ``make place-global-slice``: the slice's synthesis, floorplan, grid and global placement, which
        stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an

@@ -40,6 +40,8 @@ STEPS = [
     Step("slice-bench", ["bench-slice"], 1),
     Step("slice-coverage", ["coverage-slice"], 1),
     Step("top-early", ["early-top"], 1),
+    Step("top-unit", ["unit-top"], 1),
+    Step("top-unit-scan-fault", ["unit-top-scan-fault"], 1),
 
     # The flow's stage stamps are rewritten by every make call that reaches them, so the checks on a
     # built stage name its database with -o. Two calls would otherwise race on one stamp file.

@@ -21,6 +21,7 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # The bench uses its own behavioural erc_slice, so rtl/slice stays out of this build.
 $(SIM): $(COMMON) $(MODELS) $(TOP) $(BENCH)
+	mkdir -p $(BUILD)/bench
 	verilator --binary --timing -j $(JOBS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --timescale 1ps/1ps \
 	  -Mdir $(BUILD)/bench --top-module tb_erc_top -o tb_erc_top \

@@ -75,6 +75,8 @@ MUTANTS = [
     ("early_port_open", "erc_reset_sequence.sv",
      "assign port_open = pin_running & domain_running & domain_settled;",
      "assign port_open = pin_running & domain_running;"),
+    ("top_scan_out", "erc_top.sv",
+     "assign scan_out[TOP_CHAINS-1:0] = '0;", "assign scan_out[TOP_CHAINS-1:0] = '1;"),
 ]
 
 
@@ -85,7 +87,7 @@ def main():
     parser.add_argument("--seed", default="1")
     parser.add_argument("names", nargs="*")
     args = parser.parse_args()
-    build = pathlib.Path(args.build)
+    build = pathlib.Path(args.build).resolve()
 
     bench = [ROOT / "rtl/common/erc_pkg.sv", HERE / "tb_top_pkg.sv", ROOT / "rtl/common/erc_reset_sync.sv",
              ROOT / "rtl/common/erc_clock_gate.sv", ROOT / "tb/models/ICGx1_ASAP7_75t_R.sv",

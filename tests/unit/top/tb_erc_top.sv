@@ -606,6 +606,16 @@ module tb_erc_top;
     end
   end
 
+  // SCAN PORTS
+  // The RTL is the design before scan insertion, so every scan_out bit is low (doc/interface.rst,
+  // Ports). Checked at every clk edge; the bench holds scan_en and test_mode low throughout. The
+  // bench's slices tie their own bits low, so the top's three bits are the ones read from the top's RTL.
+  always @(posedge clk) begin
+    if (scan_out != '0) begin
+      fail($sformatf("scan_out is %h before scan insertion, expected 0", scan_out));
+    end
+  end
+
   // FLUSH RULES
   // Ready falls one cycle after flush_busy rises; after that no lookup may be taken.
   logic flush_busy_before = 1'b0;
