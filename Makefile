@@ -38,10 +38,10 @@ unit:
 # The fault target must pass: it plants the top's scan_out bits high and passes only if the bench fails.
 .PHONY: unit-top unit-top-scan-fault
 unit-top:
-	$(MAKE) -C tests/unit/top test JOBS=$(THREADS) BUILD=$(CURDIR)/build/unit_top
+	$(MAKE) -C tests/unit/top test JOBS=$(THREADS)
 
 unit-top-scan-fault:
-	$(PYTHON) tests/unit/top/mutants.py --build build/unit_top/faults --jobs $(THREADS) top_scan_out
+	$(PYTHON) tests/unit/top/mutants.py --build build/top/faults --jobs $(THREADS) top_scan_out
 
 # FOUR-STATE SIMULATION
 four-state:
