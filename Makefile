@@ -27,10 +27,23 @@ model-eco:
 	$(MAKE) -C model/murphi eco eco-broken
 
 # UNIT BENCHES
-unit:
+unit: unit-slice
 	$(MAKE) -C tests/unit/dequant_lane test
 	$(PYTHON) tests/unit/datapath/run.py --lanes 6 --seeds 1
-	$(MAKE) -C tests/unit/slice test
+
+# SLICE UNIT BENCHES
+# The slice's RTL at one seed, with the stub and the real dequantize lane, and its install and
+# X-check benches. Like the top's unit bench, it reads what the sign-off benches cannot: every
+# scan_out bit low at every clk edge before scan insertion. The fault target must pass: it plants the
+# slice's scan_out bits high and passes only if the bench fails on them.
+.PHONY: unit-slice unit-slice-scan-fault
+unit-slice:
+	$(MAKE) -C tests/unit/slice test JOBS=$(THREADS)
+
+unit-slice-scan-fault:
+	@mkdir -p build/slice_control
+	set -o pipefail; $(PYTHON) tests/unit/slice/mutants.py slice_scan_out | tee build/slice_control/scan_fault.log
+	grep -q 'scan_out before scan insertion' build/slice_control/scan_fault.log
 
 # TOP UNIT BENCH
 # The top's RTL with behavioural slices, at one seed. It reads what the sign-off bench cannot, since

@@ -42,6 +42,8 @@ STEPS = [
     Step("top-early", ["early-top"], 1),
     Step("top-unit", ["unit-top"], 1),
     Step("top-unit-scan-fault", ["unit-top-scan-fault"], 1),
+    Step("slice-unit", ["unit-slice"], 2),
+    Step("slice-unit-scan-fault", ["unit-slice-scan-fault"], 2),
 
     # The flow's stage stamps are rewritten by every make call that reaches them, so the checks on a
     # built stage name its database with -o. Two calls would otherwise race on one stamp file.

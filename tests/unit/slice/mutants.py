@@ -54,6 +54,8 @@ MUTANTS = [
      "assign req0_credit = port0_credit & rst_n;", "assign req0_credit = port0_credit | ~rst_n;"),
     ("stat_replay", "erc_slice_lookup.sv",
      "stat_hit <= lookup & ~s1_replay & hit;", "stat_hit <= lookup & hit;"),
+    ("slice_scan_out", "erc_slice.sv",
+     "assign scan_out = '0;", "assign scan_out = '1;"),
 ]
 
 
@@ -93,6 +95,9 @@ def main():
             print(f"{name}: SURVIVED")
         else:
             print(f"{name}: killed by {', '.join(failing) if failing else 'exit ' + str(result.returncode)}")
+            first = next((line for line in result.stdout.splitlines() if line.startswith("FAIL ")), "")
+            if first:
+                print(f"  first: {first[:160]}")
         shutil.rmtree(work)
     print(f"{len(survivors)} survivor(s)")
     return 1 if survivors else 0

@@ -346,6 +346,13 @@ class Bench {
     dut->eval();
     dut->clk = 1;
     dut->eval();
+    // The RTL is the slice before scan insertion, so every scan_out bit is low (doc/interface.rst,
+    // Ports). The bench holds scan_en and test_mode low, so this is read in function mode only.
+    if (dut->scan_out != 0) {
+      char bits[16];
+      std::snprintf(bits, sizeof bits, "%x", (unsigned)dut->scan_out);
+      fail("scan_out before scan insertion, expected 0, is", bits);
+    }
     cycle++;
     if (!raw_reset) reset_release_age++;
   }
