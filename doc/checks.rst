@@ -61,6 +61,17 @@ free cores. The flow steps share one thread count, because it is part of each st
        tied high; passes only if the bench fails
      - 1
      -
+   * - slice-unit
+     - ``make unit-slice``: the slice's unit benches on its RTL at one seed (install, X-check, and the
+       slice with the stub and the real dequantize lane), which also check that every ``scan_out``
+       bit is low at every ``clk`` edge before scan insertion
+     - 2
+     -
+   * - slice-unit-scan-fault
+     - ``make unit-slice-scan-fault``: the slice bench on the slice's RTL with its four ``scan_out``
+       bits tied high; passes only if the bench fails with its ``scan_out`` message
+     - 2
+     -
    * - slice-place-global
      - ``make place-global-slice``: the slice's synthesis, floorplan, grid and global placement, which
        stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
@@ -90,6 +101,13 @@ in one C++ file, the testbench's main initial block, which is compiled on one co
 coverage runs therefore get one thread each. The mutant runs rerun the bench for each of about 50
 mutants. The top's gets six threads, because its compile takes four and would otherwise wait for its
 two proof jobs, and the slice's, whose proofs are short, gets two.
+
+The RTL outputs that are tied to a constant and replaced only in the netlist are the ``scan_out``
+bits of both levels, which scan insertion connects to the chains' ends. The sign-off benches also run
+on the final netlists, so the unit steps read these ties on the RTL: the top's three in ``top-unit``
+(its slices are behavioural models) and each slice's four in ``slice-unit``, both with ``scan_en``
+and ``test_mode`` held low. The other constant outputs (``s_axil_bresp``, ``s_axil_rresp``,
+``m_axi_arsize``, ``m_axi_arburst``) stay constants in the netlist.
 
 The top's goals are judged only in ``make signoff``, since its die area goal needs a layout and a run
 that leaves out a goal's figure fails the whole goals check. The bench still prints the figures of the
