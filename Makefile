@@ -31,24 +31,19 @@ unit: unit-slice
 	$(MAKE) -C tests/unit/dequant_lane test
 	$(PYTHON) tests/unit/datapath/run.py --lanes 6 --seeds 1
 
-# SLICE UNIT BENCHES
-# The slice's RTL at one seed, with the stub and the real dequantize lane, and its install and
-# X-check benches. Like the top's unit bench, it reads what the sign-off benches cannot: every
-# scan_out bit low at every clk edge before scan insertion. The fault target must pass: it plants the
-# slice's scan_out bits high and passes only if the bench fails on them.
+# SLICE AND TOP UNIT BENCHES
+# Each level's RTL at one seed (the top's with behavioural slices). They also read the RTL's low
+# scan_out, which the sign-off benches cannot (doc/checks.rst). Each fault target plants that level's
+# scan_out bits high and passes only if its bench fails.
 .PHONY: unit-slice unit-slice-scan-fault
 unit-slice:
 	$(MAKE) -C tests/unit/slice test JOBS=$(THREADS)
 
 unit-slice-scan-fault:
 	@mkdir -p build/slice_control
-	set -o pipefail; $(PYTHON) tests/unit/slice/mutants.py slice_scan_out | tee build/slice_control/scan_fault.log
+	set -o pipefail; JOBS=$(THREADS) $(PYTHON) tests/unit/slice/mutants.py slice_scan_out | tee build/slice_control/scan_fault.log
 	grep -q 'scan_out before scan insertion' build/slice_control/scan_fault.log
 
-# TOP UNIT BENCH
-# The top's RTL with behavioural slices, at one seed. It reads what the sign-off bench cannot, since
-# that bench also runs on the final netlist: there the scan chains replace the RTL's low scan_out.
-# The fault target must pass: it plants the top's scan_out bits high and passes only if the bench fails.
 .PHONY: unit-top unit-top-scan-fault
 unit-top:
 	$(MAKE) -C tests/unit/top test JOBS=$(THREADS)
